@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 12200
 
 [[corner]]
 name = "SS"
@@ -87,3 +87,8 @@ max = 0
 figure = "bench_latency_cycles"
 min = 37
 max = 37
+
+[[goal]]
+figure = "die_area_um2"
+min = 152600
+max = 152700

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 27000
 
 [[corner]]
 name = "SS"
