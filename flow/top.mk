@@ -41,11 +41,11 @@ top-image: $(TOP_REPORTS)/layout.png
 $(TOP_DIR)/%: THREADS := 4
 
 # FLOORPLAN SETTINGS
-# Lengths in um. The die follows from the partition's size: two partitions and their edge margins beside
-# the spine, two partitions and the channel between them in height.
+# Lengths in um. The die was frozen at RTL freeze. Two partitions stand beside the spine and two above
+# each other with the channel between them, centred in the die's height.
+export TOP_DIE := 445.616 342.6
 export TOP_SPINE_WIDTH := 50
 export TOP_CHANNEL := 12
-export TOP_EDGE_MARGIN := 6
 export TOP_CORE_MARGIN := 1.08
 export TOP_KEEPOUT := 30
 export TOP_PIN_LAYER := M5
@@ -56,7 +56,7 @@ export TOP_MACRO_HALO := 1.08
 export TOP_ROW_MIN_WIDTH := 14
 export TOP_SIGNAL_LAYERS := M2-M7
 export TOP_CLOCK_LAYERS := M4-M7
-TOP_FLOORPLAN_SETTINGS := TOP_SPINE_WIDTH TOP_CHANNEL TOP_EDGE_MARGIN TOP_CORE_MARGIN TOP_KEEPOUT \
+TOP_FLOORPLAN_SETTINGS := TOP_DIE TOP_SPINE_WIDTH TOP_CHANNEL TOP_CORE_MARGIN TOP_KEEPOUT \
   TOP_PIN_LAYER TOP_PIN_TRACK_OFFSET TOP_PIN_TRACK_PITCH \
   TOP_TAP_DISTANCE TOP_MACRO_HALO TOP_ROW_MIN_WIDTH TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS
 
@@ -138,7 +138,7 @@ $(TOP_STAMPS)/floorplan: $(TOP_DIR)/1_synth.v $(TOP_PART_LEF) FORCE
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan
 	@mkdir -p $(TOP_SCRATCH)
 	$(PYTHON) flow/scripts/top_floorplan.py --partition-lef $(TOP_PART_LEF) --netlist $(TOP_DIR)/1_synth.v \
-	  --spine $(TOP_SPINE_WIDTH) --channel $(TOP_CHANNEL) --edge-margin $(TOP_EDGE_MARGIN) \
+	  --spine $(TOP_SPINE_WIDTH) --channel $(TOP_CHANNEL) --die $(TOP_DIE) \
 	  --core-margin $(TOP_CORE_MARGIN) --keepout $(TOP_KEEPOUT) \
 	  --pin-layer $(TOP_PIN_LAYER) --pin-track-offset $(TOP_PIN_TRACK_OFFSET) \
 	  --pin-track-pitch $(TOP_PIN_TRACK_PITCH) --output $(TOP_DIR)/plan.tcl
@@ -322,3 +322,4 @@ floorplan-cases:
 	  fi; \
 	  echo "$$name $$extra: $$outcome as expected"; \
 	done
+

@@ -3,19 +3,21 @@ export MAX_SLVT_PCT := 32
 SYNTH_SETTINGS := MAX_SLVT_PCT
 
 # FLOORPLAN
-# Cells, taps and SRAMs fill UTILIZATION_PCT of the core at placement. Scan flops and the buffers that
-# placement adds (PLACEMENT_GROWTH_PCT of the synthesized cell area) are counted in when the outline is
-# sized from the synthesized netlist.
+# Cells, taps and SRAMs fill UTILIZATION_PCT of the core at global placement. The outline is sized from
+# the synthesized netlist with the scan flops, the growth to global placement and the taps' share of the
+# core as measured on the 159.3 um outline (2,503.7 um2 of cells grew to 2,570.7, and taps took 153.1 of
+# 29,801 um2).
 export UTILIZATION_PCT := 53
-export PLACEMENT_GROWTH_PCT := 6
+export PLACEMENT_GROWTH_PCT := 2.7
+export TAP_AREA_PCT := 0.51
 export PLACE_SITE := asap7sc7p5t
 export CORE_MARGIN := 1.08
 export DIE_STEP_X := 1.728
 export DIE_STEP_Y := 0.54
 
 # SRAM row along the north edge, west to east: channels and SRAMs with their orientation. MX puts the
-# pins west and R180 east, both with the clock pin at the south end. The row's south edge stays above
-# the pin band, which ends at 70 um. SRAMs take their roles from their instance names.
+# pins west and R180 east, both with the clock pin at the south end. SRAMs take their roles from their
+# instance names.
 export SRAM_MASTER := fakeram_256x128
 export SRAM_ROW := channel level1:MX level2:R180 channel level3:MX level4:R180 channel \
   level5:MX level6:R180 channel level7:MX leaf0:R180 channel leaf1:MX
@@ -23,24 +25,26 @@ export SRAM_CHANNEL := 7.5
 export SRAM_HALO := 0.54
 export SRAM_SNAP := 0.048
 export CHANNEL_DENSITY_PCT := 30
-export SRAM_ROW_BOTTOM_MIN := 74
 export SRAM_ROLE_NAMES := level=u_level(\d)\. leaf=g_half\\?\[(\d)
 
 export TAP_CELL := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE := 25
 
 # Pins on the west edge in data-flow order: requests, write token, clock, write data, response,
-# reset and scan.
+# reset and scan. The band starts at 10 um and ends PIN_CLEARANCE below the SRAM row, or at 70 um.
 export PIN_LAYER := M4
-export PIN_BAND := 10 70
+export PIN_BAND_BOTTOM := 10
+export PIN_BAND_TOP_MAX := 70
+export PIN_CLEARANCE := 2
 export PIN_ORDER := req_valid req_key req_proto req_sport req_dport req_dir req_id \
   wr_valid wr_target wr_addr clk wr_data \
   rsp_valid rsp_action rsp_rule rsp_id parity_error rst_n \
   scan_en scan_in scan_out
 
-FLOORPLAN_SETTINGS := UTILIZATION_PCT PLACEMENT_GROWTH_PCT PLACE_SITE CORE_MARGIN DIE_STEP_X DIE_STEP_Y \
-  SRAM_MASTER SRAM_ROW SRAM_CHANNEL SRAM_HALO SRAM_SNAP CHANNEL_DENSITY_PCT SRAM_ROW_BOTTOM_MIN \
-  SRAM_ROLE_NAMES TAP_CELL TAP_DISTANCE PIN_LAYER PIN_BAND PIN_ORDER SIGNAL_LAYERS CLOCK_LAYERS
+FLOORPLAN_SETTINGS := UTILIZATION_PCT PLACEMENT_GROWTH_PCT TAP_AREA_PCT PLACE_SITE CORE_MARGIN DIE_STEP_X \
+  DIE_STEP_Y SRAM_MASTER SRAM_ROW SRAM_CHANNEL SRAM_HALO SRAM_SNAP CHANNEL_DENSITY_PCT SRAM_ROLE_NAMES \
+  TAP_CELL TAP_DISTANCE PIN_LAYER PIN_BAND_BOTTOM PIN_BAND_TOP_MAX PIN_CLEARANCE PIN_ORDER SIGNAL_LAYERS \
+  CLOCK_LAYERS
 
 # SCAN
 # Chains by clock port, stitched by location. A chain never ends on the first stage of a synchronizer,

@@ -64,7 +64,7 @@ foreach bterm [$block getBTerms] {
     puts $pin_list "port [$bterm getName] [$bterm getIoType]"
 }
 close $pin_list
-exec $::env(PYTHON) flow/scripts/partition_pins.py $scratch/pins_input.txt \
+exec $::env(PYTHON) flow/scripts/partition_pins.py $scratch/pins_input.txt --band {*}$pin_band \
     --tcl $scratch/pins.tcl --table $::env(REPORTS)/pins.csv >@ stdout
 source $scratch/pins.tcl
 foreach bterm [$block getBTerms] {

@@ -8,10 +8,11 @@ import odb
 # Targets from the specification's floorplan, layer and scan sections.
 TARGETS = {
     "partition": {"top_layer": "M6", "chains": 8, "utilization": 0.53},
-    "top": {"top_layer": "M7", "chains": 9, "keepout": 30.0, "channel": 12.0},
+    "top": {"top_layer": "M7", "chains": 9, "keepout": 30.0, "channel": 12.0, "die": (445.616, 342.6)},
 }
-UTILIZATION_TOLERANCE = 0.02  # placed utilization within 51% to 55%
-PIN_BAND = (10.0, 70.0)       # um above the partition's bottom edge
+UTILIZATION_TOLERANCE = 0.005  # placed utilization within 52.5% to 53.5%
+PIN_BAND = (10.0, 70.0)        # um above the partition's bottom edge
+DIE_TOLERANCE = 0.001          # um
 EDGE_TOLERANCE = 0.05         # um between a pin and its edge
 SRAM = "fakeram_256x128"
 SRAM_ORIENTS = {"MX", "R180"}
@@ -123,7 +124,7 @@ if args.level == "partition":
     used = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in insts)
     utilization = used / ((core[2] - core[0]) * (core[3] - core[1]))
     report(abs(utilization - target["utilization"]) <= UTILIZATION_TOLERANCE, "utilization",
-           f"{utilization:.1%} placed, target {target['utilization']:.0%} within {UTILIZATION_TOLERANCE:.0%}")
+           f"{utilization:.1%} placed, target {target['utilization']:.0%} within {UTILIZATION_TOLERANCE:.1%}")
 
     # pins on the west edge, which faces the spine where the partition is placed R0
     pins = [(bterm.getName(), rect(bterm.getBBox())) for bterm in block.getBTerms()
@@ -133,10 +134,19 @@ if args.level == "partition":
     report(pins and not wrong, "pin_side",
            f"{len(pins)} pins, {len(wrong)} off the west edge band {PIN_BAND[0]:.0f}-{PIN_BAND[1]:.0f} um {' '.join(wrong[:5])}")
 
+    # pins below the SRAM row
+    sram_bottom = min((rect(inst.getBBox())[1] for inst in srams), default=die[1])
+    high = [name for name, box in pins if box[3] > sram_bottom]
+    report(pins and not high, "pins_below_srams",
+           f"{len(high)} pins above the SRAM row's bottom at {sram_bottom - die[1]:.3f} um {' '.join(high[:5])}")
+
 if args.level == "top":
     partitions = sorted((inst for inst in macros if inst.getMaster().getName() == PARTITION), key=lambda i: i.getName())
     report(len(partitions) == 4, "partitions", f"{len(partitions)} instances of {PARTITION}")
     middle = (die[0] + die[2]) / 2
+    size = (die[2] - die[0], die[3] - die[1])
+    report(all(abs(a - b) <= DIE_TOLERANCE for a, b in zip(size, target["die"])), "die",
+           f"{size[0]:.3f} x {size[1]:.3f} um, frozen at {target['die'][0]} x {target['die'][1]}")
 
     # orientation and pins facing the spine
     for inst in partitions:
@@ -177,6 +187,14 @@ if args.level == "top":
                       and contains(rect(obstruction.getBBox()), keepout, EDGE_TOLERANCE)
                       for obstruction in block.getObstructions())
         report(covered, f"keepout_routing/{layer}", "routing blockage over the keep-out")
+    # lower pair's pins below the keep-out, upper pair's above it
+    for inst in partitions:
+        box = rect(inst.getBBox())
+        lower = (box[1] + box[3]) / 2 < centre_y
+        pins = [rect(iterm.getBBox()) for iterm in signal_pins(inst.getITerms())]
+        wrong = [pin for pin in pins if (pin[3] > keepout[1] if lower else pin[1] < keepout[3])]
+        report(pins and not wrong, f"pins_keepout/{inst.getName()}",
+               f"{len(pins)} pins, {len(wrong)} not {'below' if lower else 'above'} the keep-out")
     inside = [inst.getName() for inst in insts if overlaps(rect(inst.getBBox()), keepout)]
     report(not inside, "keepout_cells", f"{len(inside)} cells in the keep-out {' '.join(inside[:5])}")
     crossing = set()

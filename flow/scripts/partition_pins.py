@@ -18,6 +18,7 @@ def main():
     parser.add_argument("input")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--band", nargs=2, type=float, required=True, metavar=("BOTTOM", "TOP"))
     args = parser.parse_args()
 
     ports = {}
@@ -44,7 +45,7 @@ def main():
 
     # PLACES
     # Pins share the band evenly, on tracks of the pin layer, and the group is centred in the band.
-    bottom, top = (float(value) for value in setting("PIN_BAND").split())
+    bottom, top = args.band
     first = int(-(-(bottom - origin) // step))
     last = int((top - origin) // step)
     pitch = (last - first) // (len(pins) - 1)

@@ -7,6 +7,7 @@ import top_pins
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 PIN_GRID = 0.192  # common pitch of the M4 and M6 tracks
+TRACK_GRID = 0.048  # M4 track pitch
 
 
 def lef_size(lef, macro):
@@ -35,7 +36,7 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--top", default="feltre_sgc")
 parser.add_argument("--spine", type=float, required=True)
 parser.add_argument("--channel", type=float, required=True)
-parser.add_argument("--edge-margin", type=float, required=True)
+parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
 parser.add_argument("--core-margin", type=float, required=True)
 parser.add_argument("--keepout", type=float, required=True)
 parser.add_argument("--pin-layer", required=True)
@@ -45,9 +46,13 @@ parser.add_argument("--output", required=True)
 args = parser.parse_args()
 
 # DIE AND CORE
+# The die is frozen. The partitions stand beside the spine, and what their height leaves goes to the
+# die's top and bottom edges.
 part_width, part_height = lef_size(args.partition_lef, "sgc_partition")
-die_width = 2 * (args.edge_margin + part_width) + args.spine
-die_height = 2 * (args.edge_margin + part_height) + args.channel
+die_width, die_height = args.die
+side_margin = (die_width - args.spine - 2 * part_width) / 2
+if side_margin < 0:
+    raise SystemExit(f"top_floorplan: two partitions of {part_width} um and the spine do not fit {die_width} um")
 core = (args.core_margin, args.core_margin,
         down(die_width - args.core_margin, SITE_WIDTH, args.core_margin),
         down(die_height - args.core_margin, ROW_HEIGHT, args.core_margin))
@@ -56,10 +61,13 @@ core = (args.core_margin, args.core_margin,
 # Left copies are mirrored about the vertical axis, so all pins face the spine. The upper pair sits a
 # whole number of track pitches above the lower one, so that its pins stay on tracks and the channel
 # stays within its width.
-left_x = args.edge_margin
-right_x = die_width - args.edge_margin - part_width
-lower_y = args.edge_margin
+left_x = side_margin
+right_x = die_width - side_margin - part_width
+pair_height = down(part_height + args.channel, PIN_GRID) + part_height
+lower_y = down((die_height - pair_height) / 2, TRACK_GRID)
 upper_y = lower_y + down(part_height + args.channel, PIN_GRID)
+if lower_y < 0:
+    raise SystemExit(f"top_floorplan: two partitions of {part_height} um and the channel do not fit {die_height} um")
 partitions = {
     "u_part0": (left_x, lower_y, "MY"),
     "u_part1": (right_x, lower_y, "R0"),
@@ -68,7 +76,7 @@ partitions = {
 }
 
 # SPINE AND MONITOR KEEP-OUT
-spine_left = args.edge_margin + part_width
+spine_left = side_margin + part_width
 spine_right = spine_left + args.spine
 spine_centre = (spine_left + spine_right) / 2
 keepout_centre_y = die_height / 3
