@@ -167,6 +167,223 @@ wrappers.
      - wrappers around ``fakeram_256x128``, ``ICGx1_ASAP7_75t_R`` (test
        enable on ``scan_en``) and a two-flop synchronizer
 
+Sizes
+-----
+
+With ``RULES_PER_LEAF`` at 4, the top of its range, the partition is planned
+at about 13,500 cells and nine SRAMs and the top at about 6,100 cells of its
+own. Placed, that is about 15,800 cells per partition and 9,500 at the top,
+72,500 cells and 36 SRAMs in all. These are the synthesized sizes, which
+replaced the first estimates of 22,000 cells per partition, 14,000 at the top
+and 102,000 placed when the first synthesis came out smaller, and no logic was
+added to reach those. Each level's cell limit is twice its planned size
+(27,000 and 12,200 cells), a ceiling, because synthesis settings alone move the
+count by about half.
+
+.. list-table:: Sizes against the plan, standard cells
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesis
+     - Placed
+     - Limit
+   * - ``sgc_partition``, each
+     - 13,500 and 9 SRAMs
+     - 13,508 and 9 SRAMs
+     - 15,759 and 9 SRAMs
+     - 27,000
+   * - ``feltre_sgc``, own cells
+     - 6,100
+     - 6,077
+     - 9,496
+     - 12,200
+   * - whole design
+     - 72,500 placed and 36 SRAMs
+     - 60,109 and 36 SRAMs
+     - 72,532 and 36 SRAMs
+     -
+
+The placed figures are the final cell counts of the routed levels
+(*Partition, routing* and *Top, sign-off*). Placement, the clock trees and
+hold repair add the difference, mostly buffers.
+
+The two tables below count the synthesized netlists ``1_synth.v`` of each
+level by unit, with ``flow/scripts/unit_sizes.py``. Registers, clock gates and
+SRAMs keep their RTL path in the netlist and are counted by name. Synthesis
+names the other gates anonymously, so the script gives each one to the unit
+whose registers, SRAM pins or clock gates its output reaches. A gate driven by
+the registers of one other unit alone goes to that unit instead, which keeps a
+level's next-address adder with its level although it drives the next level's
+SRAM. The script stops on an instance whose name is neither an RTL instance
+nor a signal of the level's module, and on a net with no driver or two, and its
+totals must equal the level's synthesis cell count. A module's own clock gates
+count with its own logic.
+
+.. list-table:: ``sgc_partition`` by unit at synthesis
+   :header-rows: 1
+   :widths: 30 22 12 12 12 12
+
+   * - Unit
+     - Module
+     - Cells
+     - Registers
+     - Clock gates
+     - SRAMs
+   * - port registers, write token, store, word, return and output stages
+     - ``sgc_partition``
+     - 1,129
+     - 468
+     - 6
+     - 0
+   * - ``u_root``
+     - ``sgc_trie_root``
+     - 1,011
+     - 274
+     - 2
+     - 0
+   * - ``u_level1``
+     - ``sgc_trie_level``
+     - 1,541
+     - 499
+     - 5
+     - 1
+   * - ``u_level2``
+     - ``sgc_trie_level``
+     - 1,500
+     - 481
+     - 5
+     - 1
+   * - ``u_level3``
+     - ``sgc_trie_level``
+     - 1,477
+     - 463
+     - 5
+     - 1
+   * - ``u_level4``
+     - ``sgc_trie_level``
+     - 1,442
+     - 445
+     - 5
+     - 1
+   * - ``u_level5``
+     - ``sgc_trie_level``
+     - 1,399
+     - 427
+     - 5
+     - 1
+   * - ``u_level6``
+     - ``sgc_trie_level``
+     - 1,368
+     - 409
+     - 5
+     - 1
+   * - ``u_level7``
+     - ``sgc_trie_level``
+     - 1,339
+     - 391
+     - 5
+     - 1
+   * - ``u_leaf_store``
+     - ``sgc_leaf_store``
+     - 683
+     - 258
+     - 1
+     - 2
+   * - ``u_rule_match``
+     - ``sgc_rule_match``
+     - 619
+     - 113
+     - 2
+     - 0
+   * - total
+     -
+     - 13,508
+     - 4,228
+     - 46
+     - 9
+
+Each level passes six fewer request bits to the next, so it has 18 fewer
+registers than the level above (6 bits in each of its three stages). The
+seven levels are otherwise the same, and the popcounts are counted with the
+level or root that holds them.
+
+.. list-table:: ``feltre_sgc`` by unit at synthesis, own cells
+   :header-rows: 1
+   :widths: 30 22 12 12 12
+
+   * - Unit
+     - Module
+     - Cells
+     - Registers
+     - Clock gates
+   * - tie cells of ``scan_out`` and gates fed only by input ports
+     - ``feltre_sgc``
+     - 21
+     - 0
+     - 0
+   * - ``u_core_reset``
+     - ``sgc_core_reset``
+     - 35
+     - 11
+     - 0
+   * - ``u_ring_reset_sync``
+     - ``sgc_sync``
+     - 8
+     - 2
+     - 0
+   * - ``u_ingress``
+     - ``sgc_ingress``
+     - 273
+     - 126
+     - 1
+   * - ``u_dispatch``
+     - ``sgc_dispatch``
+     - 2,046
+     - 940
+     - 18
+   * - ``u_spine0`` to ``u_spine3``, each
+     - ``sgc_spine``
+     - 580
+     - 302
+     - 4
+   * - ``u_merge``
+     - ``sgc_merge``
+     - 164
+     - 33
+     - 0
+   * - ``u_write_ctrl``
+     - ``sgc_write_ctrl``
+     - 606
+     - 213
+     - 1
+   * - ``u_write_cdc``
+     - ``sgc_write_cdc``
+     - 330
+     - 155
+     - 5
+   * - ``u_ring_node``
+     - ``sgc_ring_node``
+     - 274
+     - 103
+     - 0
+   * - total
+     -
+     - 6,077
+     - 2,791
+     - 41
+   * - ``u_part0`` to ``u_part3``
+     - ``sgc_partition``
+     - 4 blocks
+     -
+     -
+
+The range table dominates the top, with 16 entries of 44 bits and their
+compare logic. One gate that synthesis shared between ``u_ingress`` and
+``u_write_ctrl`` (the slot handshake) is counted with ``u_ingress``. The
+inverters of the ring reset are counted with ``u_ring_reset_sync``, which
+drives them, although the RTL writes that inversion in ``feltre_sgc``.
+
 Tables
 ------
 
@@ -339,10 +556,8 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The first synthesis gave 13,517 cells (4,228 registers, 46 clock gates and 9
-SRAMs) against the 22,000 planned (*Partition, routing*).
-``RULES_PER_LEAF`` is at 4, the top of its range and the setting nearest the
-plan, and no logic was added to reach a size. Synthesis may not use ``FAx1``,
+The partition synthesizes to 13,508 cells (4,228 registers and 46 clock
+gates) and 9 SRAMs, its planned size (see Sizes). Synthesis may not use ``FAx1``,
 whose weak sum output left the parity trees 273 ps short at placement
 (*Partition, first synthesis*).
 
@@ -478,9 +693,8 @@ buses past the keep-out use these layers (*Top, routing*):
      - 21
      - 15
 
-The top's own logic is 6,065 cells at synthesis, 2,786 of them registers,
-against 14,000 planned, and no logic was added (*Top, placement*). The spine
-width is set by routing, not by cells.
+The top's own logic is 6,077 cells at synthesis, 2,791 of them registers (see
+Sizes). The spine width is set by routing, not by cells.
 
 The top's cells are placed without regions. Regions that held the request-side
 and ring-side registers at the two ends of the spine let only registers in,

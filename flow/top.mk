@@ -323,3 +323,21 @@ floorplan-cases:
 	  echo "$$name $$extra: $$outcome as expected"; \
 	done
 
+# SIZES BY UNIT
+# The tables of cells and registers by unit in the plan come from these reports.
+.PHONY: unit-sizes unit-sizes-cases
+unit-sizes: $(PART_DIR)/1_synth.v $(TOP_DIR)/1_synth.v
+	$(PYTHON) flow/scripts/unit_sizes.py $(PART_DIR)/1_synth.v --rtl rtl --cell-counts $(PART_REPORTS)/1_synth.cells.json \
+	  --json $(PART_REPORTS)/1_synth.units.json
+	$(PYTHON) flow/scripts/netlist_cell_counts.py $(TOP_DIR)/1_synth.v --json $(TOP_REPORTS)/1_synth.cells.json \
+	  --max-slvt-pct 100
+	$(PYTHON) flow/scripts/unit_sizes.py $(TOP_DIR)/1_synth.v --rtl rtl --cell-counts $(TOP_REPORTS)/1_synth.cells.json \
+	  --json $(TOP_REPORTS)/1_synth.units.json
+
+unit-sizes-cases:
+	@mkdir -p $(TOP_SCRATCH)
+	status=0; $(PYTHON) flow/scripts/unit_sizes.py tests/cases/unit_sizes/unknown_prefix.v --rtl rtl \
+	  --json $(TOP_SCRATCH)/unit_sizes_case.json 2> $(TOP_SCRATCH)/unit_sizes_case.log || status=$$?; \
+	{ [ $$status = 1 ] && grep -qxFf tests/cases/unit_sizes/unknown_prefix.expected $(TOP_SCRATCH)/unit_sizes_case.log; } \
+	  || { cat $(TOP_SCRATCH)/unit_sizes_case.log; echo "unknown_prefix: should fail"; exit 1; }
+	@echo "unknown_prefix: fails as expected"

@@ -74,13 +74,45 @@ both levels.
 Survivor
 --------
 
-The one survivor removes the reset of ``u_level1.hit_decode`` in the partition. It shows only after
-a reset of one cycle at the partition's own ``rst_n``. The top stretches every core reset to at least
-eight cycles before it reaches the partitions, so it never sends one, and the partition passes its
-control bar with the survivor.
+The one survivor holds the reset condition of ``u_level1.hit_decode`` at 0 in the partition, so
+that register loads ``hit_node`` at every edge, also in reset. It stays listed because no reset
+sequence at the top's pins reaches a state in which it differs from the design.
+
+``hit_decode`` carries the hit found above level 1 through the decode stage, and its only reader is
+level 2's ``hit_read``, through ``hit_out = hit_decode | leaf_hit``. The mutant differs at an edge
+where ``reset`` is high and ``hit_node`` is 1, which loads 1 where the design loads 0. The same edge
+clears ``hit_node``, so a second edge of reset loads 0 in both, and until then the 1 is read only by
+``hit_read``, which is held clear by the same reset. After a reset of two cycles or more, including
+one that arrives while a lookup with a hit is in the node stage, every register holds the same value
+in both. Only a reset of exactly one cycle lets the mutant send a hit down an empty slot. There
+``leaf_read`` is not qualified by the valid bit and the rule parity check in ``sgc_rule_match`` only
+by ``rule_valid``, so a rule word with bad parity would give a ``parity_error`` pulse, counted by the
+top, with no response.
+
+The partition's ``reset`` is the top's ``core_reset`` delayed by three registers (``reset_n_a`` and
+``reset_n_b`` in the spine, then the partition's reset register), so its runs are as long as those
+of ``core_reset``. ``sgc_core_reset`` sets ``core_reset`` on every low sample of the synchronized pin,
+and ``start_seen`` holds it while the start of that low run is in bits 0 to 6 of the sample history,
+seven more edges. Every run is therefore eight cycles or longer, whatever the pin does, once the
+history holds real samples. Before that, the power-up value of the history can give a shorter run,
+but the power-up reset of at least ten cycles (*Feltre-SGC integration notes*, section Reset
+sequencing) follows it with a long run, which clears every reset register before any response can
+leave. ``ring_rst_n`` does not reach ``core_reset``, and with ``scan_en`` at 0 nothing but the pin
+loads the history.
+
+We checked both statements with a bounded proof by induction of ``sgc_core_reset`` and the three
+registers behind it, from any power-up state and any pin sequence. Every partition reset run that
+ends after cycle 14 lasted eight cycles or more, and with the pin low for the first ten cycles the
+partition is in reset from cycle 6 to 13 and every later run lasts eight. The same harness fails
+when asked for runs of nine, and finds a one-cycle run at cycle 2 from a power-up state without a
+pin reset, which the integration notes exclude. The harness is not part of the repository's checks.
 
 Not checked
 -----------
 
 - The mutants are drawn, so another draw can find survivors that these did not.
 - The 17 mutants set aside at the top were not run.
+- The survivor's one-cycle case was reasoned from the RTL and not simulated at the partition. A
+  reset state loaded by scan shift, like a power-up without the pin reset, is outside the reasoning.
+- The proof assumes that the synchronizer's second stage resolves, so that ``core_reset`` and the
+  history see the same sample.
