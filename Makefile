@@ -67,3 +67,4 @@ ci-flow: part-place-global part-equiv
 	@echo "ci-flow: sgc_partition placed, checked and proved equal to its RTL"
 
 FORCE:
+include flow/formal.mk

@@ -100,12 +100,41 @@ sequencing) follows it with a long run, which clears every reset register before
 leave. ``ring_rst_n`` does not reach ``core_reset``, and with ``scan_en`` at 0 nothing but the pin
 loads the history.
 
-We checked both statements with a bounded proof by induction of ``sgc_core_reset`` and the three
-registers behind it, from any power-up state and any pin sequence. Every partition reset run that
-ends after cycle 14 lasted eight cycles or more, and with the pin low for the first ten cycles the
-partition is in reset from cycle 6 to 13 and every later run lasts eight. The same harness fails
-when asked for runs of nine, and finds a one-cycle run at cycle 2 from a power-up state without a
-pin reset, which the integration notes exclude. The harness is not part of the repository's checks.
+``make reset-proof`` checks both statements by k-induction in SymbiYosys, from any power-up state
+and any pin sequence, and CI runs it with the checks on bad inputs. The harnesses in
+``tests/formal/core_reset`` read ``sgc_core_reset`` and ``sgc_spine`` from ``rtl/`` and hold a copy
+of the partition's reset register. The runs are written to ``build/formal``, and all four take about
+3 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Files
+     - What it shows
+     - Result
+   * - ``powerup``
+     - ``powerup.sby``, ``powerup.sv``
+     - with the pin low for the first ten cycles, the partition is in reset from cycle 6 to 13, and
+       every later run lasts eight cycles or more
+     - PASS
+   * - ``reset_runs_prove``
+     - ``reset_runs.sby`` (task prove), ``reset_runs.sv``
+     - every run that ends at cycle 14 or later lasted eight cycles or more, whatever the pin does
+     - PASS
+   * - ``reset_runs_cover``
+     - ``reset_runs.sby`` (task cover), ``reset_runs.sv``
+     - a one-cycle run ending at cycle 2, from a power-up state without a pin reset, which the
+       integration notes exclude
+     - PASS, reached
+   * - ``reset_runs_bad``
+     - ``reset_runs_bad.sby``, ``reset_runs.sv``
+     - the same harness asked for runs of nine cycles, with a run of eight ending at cycle 15 as
+       its counterexample
+     - FAIL, as expected
+
+The target fails when a proof does not pass, when the bad case does not fail with a counterexample,
+when sby or Yices is missing, or when a run takes more than 120 s.
 
 Not checked
 -----------
