@@ -7,18 +7,9 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # CASE ANALYSIS
-# The layout flow sets flow_scan_free and leaves scan_en free, so that the shift paths are timed at the
-# core clock as well and get their hold repair together with the functional paths.
-if {![info exists flow_scan_free]} {
-    # Scan shift is never enabled in functional operation, so the scan flops and the clock gates' test
-    # enables pass functional values.
-    set_case_analysis 0 [get_ports scan_en]
-} else {
-    # The scan enable changes only between shift and capture cycles at the tester's speed. In the flow
-    # its own paths get two core cycles, and their hold check moves back one cycle with them.
-    set_multicycle_path -setup 2 -from [get_ports scan_en]
-    set_multicycle_path -hold 1 -from [get_ports scan_en]
-}
+# Scan shift is never enabled in functional operation, so the scan flops and the clock gates' test
+# enables pass functional values.
+set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -103,8 +94,3 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# In the flow the scan enable, timed on clk, also reaches the ring-domain flops at the top of the spine. It
-# changes only between shift and capture cycles, so it gets two core cycles there, as on clk.
-if {[info exists flow_scan_free]} {
-    set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
-}

@@ -5,13 +5,9 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # CASE ANALYSIS
-# The layout flow sets flow_scan_free and leaves scan_en free, so that the shift paths are timed at the
-# core clock as well and get their hold repair together with the functional paths.
-if {![info exists flow_scan_free]} {
-    # Scan shift is never enabled in functional operation, so the scan flops and the clock gates' test
-    # enables pass functional values.
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Scan shift is never enabled in functional operation, so the scan flops and the clock gates' test
+# enables pass functional values.
+set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

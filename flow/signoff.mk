@@ -1,11 +1,13 @@
 # SIGN-OFF
-# Both levels to GDS, the own checks that the sign-off command does not make, then the command on the
-# partition and on the top, whose check of levels reads the partition's report.
+# Both levels to GDS, the hand-off views with the budget check, the own checks that the sign-off command
+# does not make, then the command on the partition and on the top, whose check of levels reads the
+# partition's report.
 SIGNOFF_JOBS := 8
 
 .PHONY: signoff
 
 signoff: part-gds part-views part-image top-gds top-image top-check-final flat-timing clock-report
-	$(MAKE) scan-shift xcheck hold-share-cases
-	signoff run signoff/sgc_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/sgc_partition
-	signoff run signoff/feltre_sgc.toml -j $(SIGNOFF_JOBS) --out build/signoff/feltre_sgc
+	$(MAKE) part-check top-check scan-shift xcheck unit-sizes part-channels handoff
+	$(MAKE) floorplan-cases hold-share-cases scan-cases xcheck-cases unit-sizes-cases reset-proof
+	signoff run signoff/sgc_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/sgc_partition --record
+	signoff run signoff/feltre_sgc.toml -j $(SIGNOFF_JOBS) --out build/signoff/feltre_sgc --record

@@ -19,7 +19,8 @@ TOP_LIB_FILES := $(call cell_libs,SS) $(TOP_PART_LIB)
 TOP_LIB_FILES_FF := $(call cell_libs,FF) $(TOP_PART_LIB_FF)
 
 # Files that every stage of the router reads besides its own.
-TOP_COMMON := flow/common/open.tcl flow/common/checks.tcl tools/router_stage.tcl tools/tools.mk
+TOP_COMMON := flow/common/open.tcl flow/common/checks.tcl tools/router_stage.tcl tools/tools.mk \
+  constraints/$(TOP).shift.sdc
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place-global top-place top-cts top-route-global top-route \
   top-final top-gds top-image top-check top-check-final top-early part-check floorplan-cases
@@ -185,13 +186,14 @@ $(TOP_DIR)/3_2_place_dp.odb: $(TOP_STAMPS)/place_dp
 
 # CLOCK TREE AND TIMING REPAIR
 # From here on the slow corner is loaded for setup and the fast one for hold.
-TOP_TIMED_ENV = $(TOP_STAGE_ENV) CORNERS="$(SETUP_CORNER) $(HOLD_CORNER)" LIB_FILES_$(SETUP_CORNER)="$(TOP_LIB_FILES)" \
+TOP_TIMED_ENV = $(TOP_STAGE_ENV) CORNERS="$(SETUP_CORNER) $(HOLD_CORNER)" SHIFT_SDC_FILE=constraints/$(TOP).shift.sdc \
+  LIB_FILES_$(SETUP_CORNER)="$(TOP_LIB_FILES)" \
   LIB_FILES_$(HOLD_CORNER)="$(TOP_LIB_FILES_FF)" PARTITION_LIB=$(TOP_PART_LIB)
 TOP_ROUTED_ENV = $(TOP_TIMED_ENV) CLOCK_TREE_BUILT=1
 
 $(TOP_STAMPS)/cts: $(TOP_DIR)/3_2_place_dp.odb FORCE
 	@$(STAMP) $@ $(TOP_DIR)/3_2_place_dp.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_PART_LIB) $(TOP_PART_LIB_FF) \
-	  flow/top/settings.tcl flow/top/clocks.tcl flow/top/cts.tcl flow/top/reports.tcl --text "$(TOOL_VERSIONS)" \
+	  flow/top/settings.tcl flow/top/clocks.tcl flow/top/cts.tcl flow/top/reports.tcl flow/top/hold_classes.tcl --text "$(TOOL_VERSIONS)" \
 	  --text "$(TOP_LIB_FILES_FF)" $(addprefix --setting ,$(TOP_CTS_SETTINGS) SETUP_CORNER HOLD_CORNER SRAM_CLOCK_LEAD)
 
 $(TOP_DIR)/4_1_cts.odb: $(TOP_STAMPS)/cts
@@ -211,7 +213,7 @@ $(TOP_DIR)/5_1_route_global.odb: $(TOP_STAMPS)/route_global
 # DETAILED ROUTE
 $(TOP_STAMPS)/route: $(TOP_DIR)/5_1_route_global.odb FORCE
 	@$(STAMP) $@ $(TOP_DIR)/5_1_route_global.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_PART_LIB) $(TOP_PART_LIB_FF) \
-	  flow/top/settings.tcl flow/top/clocks.tcl flow/top/route_detail.tcl flow/top/reports.tcl \
+	  flow/top/settings.tcl flow/top/clocks.tcl flow/top/route_detail.tcl flow/top/reports.tcl flow/top/hold_classes.tcl \
 	  --text "$(TOOL_VERSIONS)" --text "$(TOP_LIB_FILES_FF)" \
 	  $(addprefix --setting ,$(TOP_ROUTE_SETTINGS) $(TOP_CTS_SETTINGS) SRAM_CLOCK_LEAD)
 

@@ -27,13 +27,54 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # CONSTRAINTS
-# The flow times the shift paths at the core clock too (see the functional constraints). Once the tree
-# is built, the clocks are propagated and the port delays count from the registers' mean arrival.
-set flow_scan_free 1
+# Stages that load both corners time both modes, as sign-off does: the functional constraints with
+# scan_en held low, and the shift constraints with it held high, so that hold repair covers the shift
+# paths. Once the tree is built, the clocks are propagated and the port delays count from the registers'
+# mean arrival.
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set clock_tree_built 1
 }
-read_sdc $::env(SDC_FILE)
+set timing_modes func
+if {[info exists ::env(CORNERS)] && [info exists ::env(SHIFT_SDC_FILE)]} {
+    lappend timing_modes shift
+}
+
+# The constraints are read at the global level, where they find clock_tree_built. They are read again
+# once the tree is built.
+proc read_constraints {} {
+    uplevel #0 {read_sdc -mode func $::env(SDC_FILE)}
+    if {"shift" in $::timing_modes} {
+        uplevel #0 {read_sdc -mode shift $::env(SHIFT_SDC_FILE)}
+    }
+    if {[info exists ::clock_tree_built]} {
+        propagate_clocks
+    }
+}
+proc propagate_clocks {} {
+    foreach mode $::timing_modes {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
+
+# The functional mode takes the corners' scenes, and the shift mode gets its own.
+set_mode func
+if {"shift" in $timing_modes} {
+    set_mode shift
+    foreach corner $::env(CORNERS) {
+        define_scene shift_$corner -mode shift -liberty $::env(LIB_FILES_$corner)
+    }
+    set_mode func
+}
+read_constraints
+
+# Hold is checked at the fast corner in each mode.
+if {[info exists ::env(CORNERS)]} {
+    set hold_scenes [lmap mode $timing_modes {
+        expr {$mode eq "func" ? $::env(HOLD_CORNER) : "${mode}_$::env(HOLD_CORNER)"}
+    }]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -20,7 +20,7 @@ foreach sram $srams {
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     {*}[router_options clock_tree_synthesis]
-set_propagated_clock [all_clocks]
+propagate_clocks
 estimate_parasitics -placement
 
 # TREE TAPS
@@ -114,8 +114,7 @@ check_supplies floorplan
 # Port delays now count from the registers' mean arrival, which the constraints find once the tree is
 # marked as built.
 set clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints
 estimate_parasitics -placement
 report_clock_latency -scene $::env(SETUP_CORNER) -digits 1
 report_clock_skew -scene $::env(SETUP_CORNER) -digits 1

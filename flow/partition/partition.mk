@@ -33,7 +33,8 @@ clean-partition:
 # STAGE INPUTS
 # A stage runs again when the stamp of its inputs changes: the hashes of its files, the tools'
 # versions and its settings. Files common to the router's stages come first.
-PART_COMMON := flow/common/open.tcl flow/common/checks.tcl tools/router_stage.tcl $(LEF_FILES) $(LIBS_SS)
+PART_COMMON := flow/common/open.tcl flow/common/checks.tcl tools/router_stage.tcl $(LEF_FILES) $(LIBS_SS) \
+  constraints/$(PART).shift.sdc
 part_stamp = @$(STAMP) $@ $(1) tools/tools.mk --text "$(TOOL_VERSIONS)" $(addprefix --setting ,DONT_USE_CELLS $(2))
 PART_STAGE_ENV = DESIGN=$(PART) LIB_FILES="$(LIBS_SS)" SDC_FILE=$(PART_DIR)/1_synth.sdc \
   SCRATCH=$(PART_SCRATCH) REPORTS=$(PART_REPORTS)
@@ -105,7 +106,7 @@ $(PART_DIR)/3_2_place_dp.odb: $(PART_STAMPS)/place_dp
 # From here on the slow corner is loaded for setup and the fast one for hold. The SRAM's one typical view
 # serves both, so the fast corner reads a copy under another library name.
 PART_FAST_SRAM_LIB := $(PART_SCRATCH)/libs/$(notdir $(basename $(SRAM_LIB)))_$(HOLD_CORNER).lib
-PART_TIMED_ENV = $(PART_STAGE_ENV) CORNERS="$(SETUP_CORNER) $(HOLD_CORNER)" \
+PART_TIMED_ENV = $(PART_STAGE_ENV) CORNERS="$(SETUP_CORNER) $(HOLD_CORNER)" SHIFT_SDC_FILE=constraints/$(PART).shift.sdc \
   LIB_FILES_$(SETUP_CORNER)="$(LIBS_$(SETUP_CORNER))" \
   LIB_FILES_$(HOLD_CORNER)="$(call cell_libs,$(HOLD_CORNER)) $(PART_FAST_SRAM_LIB)"
 
@@ -156,14 +157,16 @@ $(PART_DIR)/6_final.odb: $(PART_STAMPS)/final
 	$(PYTHON) flow/scripts/netlist_cell_counts.py $(PART_DIR)/6_final.v --json $(PART_REPORTS)/6_final.cells.json \
 	  --max-slvt-pct $(MAX_SLVT_PCT)
 
+# The final stage writes these beside the database. The recipe makes make read their new dates.
 $(PART_DIR)/6_final.def $(PART_DIR)/6_final.v $(PART_DIR)/6_final.spef: $(PART_DIR)/6_final.odb
+	@test -f $@
 
 # GDS
 # The cells' own layouts are merged into the final DEF. The SRAM has no layout in the kit and stays an
 # empty cell, which sign-off takes as a black box with its LEF pins.
 PART_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(PART_DIR)/6_final.gds: $(PART_DIR)/6_final.def flow/scripts/merge_gds.py $(PART_CELL_GDS)
+$(PART_DIR)/6_final.gds: $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.def flow/scripts/merge_gds.py $(PART_CELL_GDS)
 	$(call run_logged,$(PYTHON) flow/scripts/merge_gds.py $(PART_DIR)/6_final.def $@ \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LEF_FILES)) $(addprefix --gds ,$(PART_CELL_GDS)) \
 	  --black-box $(SRAM_MASTER),$(PART_LOGS)/6_final_gds.log)
@@ -225,3 +228,11 @@ hold-share-cases:
 	  --max-pct $(MAX_HOLD_SHARE_PCT)
 	$(foreach case,over_limit malformed,! $(PYTHON) flow/scripts/hold_share.py $(HOLD_SHARE_CASES)/$(case).tsv \
 	  --hold-cells '$(HOLD_CELL_NAMES)' --max-pct $(MAX_HOLD_SHARE_PCT) && echo "$(case): failed as it must";)
+
+# CELLS IN THE SRAM CHANNELS
+# Cells and hold cells in each channel of the SRAM row, and at the mouth of the first one.
+.PHONY: part-channels
+part-channels: $(PART_DIR)/6_final.odb
+	$(foreach stage,3_2_place_dp 6_final,echo "$(stage)"; \
+	  openroad -python -no_init -exit flow/scripts/channel_cells.py --def $(PART_DIR)/$(stage).def \
+	  $(addprefix --lef ,$(LEF_FILES));)

@@ -20,17 +20,31 @@ def band_order(flops):
     return east + west
 
 
+def group_order(order):
+    # Flops of one clock group stay together, the groups in the order in which the band reaches them, so
+    # that a chain crosses from one clock branch to another once per group and not at every other flop.
+    groups = {}
+    for flop in order:
+        groups.setdefault(flop["group"], []).append(flop)
+    return [flop for members in groups.values() for flop in members]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("flops")
     parser.add_argument("chains")
     args = parser.parse_args()
 
+    # Per flop: name, x, y, clock and, where the level gives one, its clock group.
     flops = []
     with open(args.flops) as stream:
-        for line in stream:
-            name, x, y, clock = line.split()
-            flops.append({"name": name, "x": float(x), "y": float(y), "clock": clock})
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if len(fields) not in (4, 5):
+                sys.exit(f"scan chains: {args.flops} line {number} has {len(fields)} fields")
+            name, x, y, clock = fields[:4]
+            clock_group = fields[4] if len(fields) == 5 else clock
+            flops.append({"name": name, "x": float(x), "y": float(y), "clock": clock, "group": clock_group})
 
     plan = setting("SCAN_CHAINS").split()
     counts = dict(zip(plan[0::2], (int(count) for count in plan[1::2])))
@@ -47,7 +61,7 @@ def main():
         # Bands of equal counts from south to north.
         for band in range(count):
             members = group[band * len(group) // count : (band + 1) * len(group) // count]
-            order = band_order(members)
+            order = group_order(band_order(members))
             # No chain ends on the first stage of a synchronizer: the last flop that is not one moves
             # to the end.
             if sync_first.search(order[-1]["name"]):

@@ -2,6 +2,7 @@ source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/top/settings.tcl
 source flow/top/clocks.tcl
+source flow/top/hold_classes.tcl
 set estimate {estimate_parasitics -placement}
 
 # CLOCK PORT
@@ -109,7 +110,7 @@ foreach inst [$block getInsts] {
 }
 clock_tree_synthesis -clk_nets [concat $flop_taps $gated_nets] -buf_list $::env(TOP_CTS_BUFFERS) \
     -root_buf $::env(TOP_CLOCK_TAP_CELL) {*}[router_options clock_tree_synthesis]
-set_propagated_clock [all_clocks]
+propagate_clocks
 {*}$estimate
 
 # BALANCE
@@ -165,14 +166,15 @@ set_dont_touch [get_cells {clk_trunk_* clk_top_* clk_ring_* clk_group_pad_*}]
 # CONSTRAINTS AFTER THE TREE
 # Port delays now count from the registers' mean arrival.
 set clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints
 
 # TIMING REPAIR
 {*}$estimate
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+report_hold_endpoint_classes $::env(REPORTS)/4_1_cts.hold_ends.txt $hold_scenes $::env(TOP_HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) {*}[router_options repair_timing_hold]
+report_hold_cell_classes $::env(REPORTS)/4_1_cts.hold_cells.txt hold* $hold_scenes
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 write_verilog -remove_cells [dict keys $physical] $::env(OUT_NETLIST)
 
 # PARASITICS
-set_propagated_clock [all_clocks]
+propagate_clocks
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUT_SPEF)
 read_spef $::env(OUT_SPEF)

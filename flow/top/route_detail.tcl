@@ -2,6 +2,7 @@ source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/top/settings.tcl
 source flow/top/clocks.tcl
+source flow/top/hold_classes.tcl
 
 # Extraction of the routed wires, which the timer then reads.
 proc extract_routes {spef} {
@@ -15,7 +16,7 @@ proc extract_routes {spef} {
 lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $::env(REPORTS)/5_2_route.drc.rpt -verbose 1
-set_propagated_clock [all_clocks]
+propagate_clocks
 extract_routes $::env(SCRATCH)/5_2_route_first.spef
 
 # CLOCK TRIM AND HOLD ON THE ROUTES
@@ -32,6 +33,7 @@ set ring_target [tcl::mathfunc::max {*}[lmap {root loads} [register_groups $ring
 trim_registers $top_taps $target
 trim_registers $ring_taps $ring_target
 set_dont_touch [get_cells {clk_trunk_* clk_top_* clk_ring_* clk_group_pad_*}]
+report_hold_endpoint_classes $::env(REPORTS)/5_2_route.hold_ends.txt $hold_scenes $::env(TOP_HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) {*}[router_options repair_timing_hold]
 detailed_placement
 global_connect
@@ -51,3 +53,4 @@ check_supplies
 
 # REPORTS
 source flow/top/reports.tcl
+report_hold_cell_classes $::env(REPORTS)/5_2_route.hold_cells.txt hold* $hold_scenes

@@ -7,7 +7,7 @@ source flow/top/settings.tcl
 # monitor keep-out on its two sides, on the vertical layers, since its obstructions close M1 to M7 over it.
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(TOP_ROUTE_ADJUSTMENT)
 global_route -congestion_report_file $::env(REPORTS)/5_1_route_global.congestion.rpt -verbose
-set_propagated_clock [all_clocks]
+propagate_clocks
 estimate_parasitics -global_routing
 
 # CLOCK BALANCE

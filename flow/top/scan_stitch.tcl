@@ -1,3 +1,27 @@
+# CLOCK GROUPS
+# The clock gate in front of a flop, through any buffers and inverters, or its clock where no gate is.
+# The tree pads each gate's flops apart and balances them at the slow corner only, so two groups can lie
+# 30 ps apart at the fast one, and a scan hop from one to the next takes hold cells.
+proc clock_group {inst clock} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        if {![regexp {^(BUF|INV|CKINV)} $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return $clock
+}
+
 # FLOPS BY LOCATION AND CLOCK
 set dbu [$block getDbUnitsPerMicron]
 set flops [open $::env(SCRATCH)/scan_flops.txt w]
@@ -8,7 +32,7 @@ foreach clock {clk ring_clk} {
         set box [$inst getBBox]
         set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
         set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
-        puts $flops "[$inst getName] $x $y $clock"
+        puts $flops "[$inst getName] $x $y $clock [clock_group $inst $clock]"
     }
 }
 close $flops
