@@ -546,9 +546,11 @@ during shift.
 RTL freeze
 ----------
 
-The outline is frozen at 191.808 × 159.3 um for the partition and
-445.616 × 342.6 um for the die. From now on an RTL change needs a reason from a report, a
-review or a failing test.
+The die outline is frozen at 445.616 × 342.6 um. From now on an RTL change needs a
+reason from a report, a review or a failing test. The partition was first built at
+191.808 × 159.3 um, with its height set by the pin band. It is now 191.808 × 154.98 um,
+with its height set by utilization, and the freed height went to the die's top and bottom
+edges (*Partition, outline at 53%*).
 
 Floorplan
 ---------
@@ -567,8 +569,10 @@ share four channels in pairs. The row is therefore 9 × 16.72 + 5 × 7.5 =
 188 um wide. With the core inset of 1.08 um on each side and the die rounded
 up to the outline's 1.728 um step, the partition is 191.808 um wide.
 
-The height is set by the pin band, not by utilization. The sizing counts
-cells, taps and macros over the core area:
+The height is set by 53% utilization at global placement. The sizing counts
+cells, taps and macros over the core area, with the growth from the synthesized
+cells to global placement and the taps' share of the core both measured on the
+first, 159.3 um outline (*Partition, outline at 53%*):
 
 .. list-table:: Partition area at sizing
    :header-rows: 1
@@ -580,20 +584,22 @@ cells, taps and macros over the core area:
      - 12,640
    * - standard cells at synthesis
      - 2,195.5
-   * - wider scan flops, and 6% for the buffers placement adds
-     - 458.5
-   * - taps, the flow's upper bound
-     - 336
-   * - total
-     - 15,630
-   * - core area at 53%
-     - 29,491
+   * - wider scan flops
+     - 308.2
+   * - growth to global placement, 2.7%
+     - 67.6
+   * - total without taps
+     - 15,212
+   * - core area at 53% with taps at 0.51% of the core
+     - 28,980
 
-At 53% the core would be 155.5 um high and the die 157.66 um. The SRAM row's
-bottom must be at 74 um or above to clear pins that end at 70 um, and with the
-84 um SRAMs and the inset that needs at least 159.08 um, rounded up to 159.3
-um. Placement measured 51.6% (*Partition, placement*) and routing ends at
-52.1%.
+Over the 189.648 um wide core that is 152.81 um of height, and with the inset
+the die is 154.97 um, rounded to the nearest 0.54 um step, 154.98 um. Global
+placement measured 53.1% (``make part-check``).
+
+The pin band starts at 10 um and ends 2 um below the SRAM row, whose bottom
+edge lies at 69.864 um. The 297 pins fit it at four M4 tracks (0.192 um) apart,
+from 10.524 to 67.356 um, the same pitch as on the first outline.
 
 The row starts at the spine-facing edge with the first channel, which level 1
 faces. Levels 2 and 3 share the next channel, then levels 4 and 5, levels 6
@@ -610,13 +616,15 @@ The four channels between facing macros carry the densest routing in the
 partition. Each takes the signal pins of two macros (2 × 266 = 532) south to
 the logic band on vertical layers. M3 and M5 in the channel and M5 over the
 two macros (the SRAM blocks M1 to M4) give about 1,060 tracks. Global routing
-ends with no overflow, and its tightest spot is the mouth of level 1's channel
-at 113% of what detailed routing can fill (*Partition, routing*).
+ends with no overflow. On the first outline its tightest spot was the mouth of
+level 1's channel at 113% of what detailed routing can fill (*Partition,
+routing*). On the present one the mouth holds 163 cells within 5 um of the
+row's bottom edge, 6 of them hold cells (``make part-channels``).
 
 The partition has 297 signal pins (257 inputs, 40 outputs), all on M4 on the
-spine-facing edge in a band from 10 to 70 um above its bottom edge, in the
+spine-facing edge, from 10.524 to 67.356 um above its bottom edge, in the
 order of the data flow. The band ends below the first channel's mouth at
-74 um. Their positions are given in *Feltre-SGC integration notes*, section
+69.864 um. Their positions are given in *Feltre-SGC integration notes*, section
 Pins.
 
 Die
@@ -632,12 +640,13 @@ Die
      - 6 + 191.808 + 50 + 191.808 + 6 (edges, partitions, spine)
      - 445.616
    * - height
-     - 6 + 159.3 + 12 + 159.3 + 6 (edges, partitions, channel)
+     - 10.368 + 154.98 + 11.868 + 154.98 + 10.404 (edges, partitions, channel)
      - 342.6
 
-The ratio is 1.30. The upper pair sits a whole number of 0.192 um pin steps
-above the lower pair so that its pins stay on tracks, which makes the channel
-11.964 um.
+The die is frozen and its ratio is 1.30. The upper pair sits a whole number of
+0.192 um pin steps above the lower pair so that its pins stay on tracks, which
+makes the channel 11.868 um. The pair is centred in the die's height, with the
+lower edge on the 0.048 um M4 track step.
 
 .. list-table:: Partition placement (lower left corner, um)
    :header-rows: 1
@@ -648,19 +657,19 @@ above the lower pair so that its pins stay on tracks, which makes the channel
      - Orientation
    * - ``u_part0``
      - lower left
-     - 6, 6
+     - 6, 10.368
      - MY
    * - ``u_part1``
      - lower right
-     - 247.808, 6
+     - 247.808, 10.368
      - R0
    * - ``u_part2``
      - upper left
-     - 6, 177.264
+     - 6, 177.216
      - MY
    * - ``u_part3``
      - upper right
-     - 247.808, 177.264
+     - 247.808, 177.216
      - R0
 
 The left pair mirrors the right, which puts the pins of every partition on
@@ -790,10 +799,14 @@ derate. FF is the hard corner.
 
 The SRAM's hold is 50 ps in its typical view, 55 ps with the derate. The early
 SRAM clock and the driving flop's clock to output cover it, so no delay
-cells were needed behind the write-data register. The partition has 1,004
-hold cells (63.9 um², 2.34% of cell area against the 10% limit), and the top
-has 1,920 hold buffers (150 um², 9.3% of its own cell area, which is close to
-the limit). See *Partition, routing* and *Top, routing*.
+cells were needed behind the write-data register. The partition has 1,125
+hold cells (72.2 um², 2.63% of cell area against the 10% limit), and the top
+has 1,180 (96.1 um², 6.21% of its own cell area). The top's share was 8.72%
+while its scan chains were ordered by location alone and crossed between clock
+gate groups at every other flop. The groups are balanced at the slow corner,
+and at the fast one they spread by up to 30 ps, so those hops took most of the
+hold cells. The chains now keep each clock gate's flops together (*Top, hold
+buffers by class*).
 
 A real SRAM with a fast-corner access time well below the model's would move
 hold cells onto the read side, which is why the channels keep placement room.
@@ -832,7 +845,9 @@ Scan
 
 Full scan uses the kit's scan flops. Flops are swapped after the floorplan and
 chains are stitched by location after global placement, both as scripted
-database steps. The scan ports stand in the RTL with outputs tied low and are
+database steps. At the top, each band of a chain keeps the flops behind one
+clock gate together, so that a chain crosses between clock branches once per
+group. The scan ports stand in the RTL with outputs tied low and are
 declared as inserted.
 
 - Each partition has eight chains of 528 or 529 flops, 4,228 in all.
@@ -849,8 +864,10 @@ non-inverting from ``scan_in`` to ``scan_out``.
 Shift runs at 100 MHz with ``scan_en`` high, which also opens every clock
 gate. The links between partitions cross the spine (partition 0 to 1 and 2
 to 3) or run up it (1 to 2), and the chain ends of partition 3 run down it to
-``scan_out``. They are timed in ``shift`` like any other path. The scan shift
-simulation passes on all 8 partition chains and all 9 top chains.
+``scan_out``. They are timed in ``shift`` like any other path, in the layout
+flow as at sign-off: every stage that repairs timing loads both modes, so that
+the shift paths get their hold repair with no exception of the flow's own
+(*Scan enable, both modes in the flow*).
 
 Verification
 ------------
