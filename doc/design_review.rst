@@ -98,11 +98,12 @@ ports. A moderate case is a budget or floorplan that would fail sign-off.
        partition, and a pin band reaching 80 um met the mouth of level 1's
        channel at 74 um.
      - moderate
-     - Channels of 7.5 um (row 188 um), partition 192 × 158 um, pin band
-       ending at 70 um, die about 446 × 340 um. As built, this pin band sets
-       the partition's height (*Feltre-SGC plan*, section Partition).
-     - floorplan check in CI (runs *Partition, placement* and *Top,
-       placement*)
+     - Channels of 7.5 um (row 188 um). The partition is 191.808 × 154.98
+       um, its height set by 53% utilization, and its 297 pins run from
+       10.524 to 67.356 um, 2 um below the SRAM row at 69.864 um. The die is
+       frozen at 445.616 × 342.6 um (*Feltre-SGC plan*, section Partition).
+     - floorplan check in CI, which holds the pins below the SRAM row (runs
+       *Partition, outline at 53%* and *Top, placement*)
    * - 11
      - A write reported as dropped by a core reset was carried out after the
        reset. After a short core reset the core side still saw the old ring
@@ -122,7 +123,8 @@ ports. A moderate case is a budget or floorplan that would fail sign-off.
 The review found no fault in the 37-edge count, the per-level timing, the
 field widths, the trie arithmetic at its limits, the write ordering for SRAM
 and root writes, in-order responses and throughput with a registered ready,
-utilization near 53%, the partition pin count against its band, the signals
+utilization at 53% (53.1% at global placement), the partition pin count
+against its band (297 pins at 0.192 um in 56.8 um), the signals
 passing the monitor keep-out, the setup margins of the main paths at the slow
 corner, or the IR-drop split. Bench run edges covers the trie arithmetic at
 its limits (address wrap modulo 256, slot 63) and the range bounds, and bench
