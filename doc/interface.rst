@@ -5,8 +5,8 @@ Feltre-SGC classifies one request a cycle on ``clk`` (1.125 GHz) and returns one
 response per accepted request exactly 37 cycles later, in request order. Table
 and configuration writes arrive as frames on a register ring clocked by
 ``ring_clk`` (200 MHz, asynchronous to ``clk``). Each write takes one request
-slot. This note gives everything seen at the ports and at the architectural
-registers, which is what the testbench and the reference model check.
+slot. The testbench and the reference model check everything seen at the
+ports and at the architectural registers, as given here.
 
 Edges are rising edges of ``clk`` unless a ring edge is named. A transfer on a
 valid/ready link happens at an edge that samples both signals high.
@@ -72,7 +72,7 @@ Top-level ports
    * - ``rsp_action``
      - out
      - 4
-     - action; 15 means a parity error
+     - action, where 15 means a parity error
    * - ``rsp_rule``
      - out
      - 13
@@ -108,7 +108,7 @@ Top-level ports
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable; 0 in functional operation
+     - scan shift enable, held at 0 in functional operation
    * - ``scan_in``
      - in
      - 9
@@ -116,7 +116,7 @@ Top-level ports
    * - ``scan_out``
      - out
      - 9
-     - scan chain outputs; tied low in the RTL, connected when chains are inserted
+     - scan chain outputs, tied low in the RTL and connected when chains are inserted
 
 ``rsp_action``, ``rsp_rule`` and ``rsp_id`` are zero in every cycle in which
 ``rsp_valid`` is low. ``ring_out_start`` and ``ring_out_data`` are zero in
@@ -173,7 +173,7 @@ level 7 uses ``key[5:0]``.
    * - 63:0
      - child bitmap
    * - 95:64
-     - leaf bitmap; bit ``j`` covers slots ``2j`` and ``2j+1``
+     - leaf bitmap, in which bit ``j`` covers slots ``2j`` and ``2j+1``
    * - 103:96
      - child base
    * - 111:104
@@ -341,8 +341,8 @@ Words 1 to 4 carry data bits 31:0, 63:32, 95:64 and 127:96.
      - leaf address
      - two rules
    * - 9
-     - leaf half 1 (rules 2 and 3) of the partition; changes nothing when
-       ``RULES_PER_LEAF`` is 2
+     - leaf half 1 (rules 2 and 3) of the partition, which changes nothing
+       when ``RULES_PER_LEAF`` is 2
      - leaf address
      - two rules
    * - 10
@@ -358,7 +358,7 @@ Words 1 to 4 carry data bits 31:0, 63:32, 95:64 and 127:96.
      - ignored
      - bits 1:0
    * - 11, 14, 15
-     - none; the write takes a slot, is acknowledged and changes nothing
+     - none (the write takes a slot, is acknowledged and changes nothing)
      -
      -
 
@@ -413,7 +413,7 @@ seen through synchronizers, so a count can lag the core by a few ring cycles.
 
 A taken write that arrives whole is handed to the core and performed. A frame
 is cut short by a cycle with ``ring_in_valid`` low or by a new start before its
-fifth word; the words already received are forwarded and the rest of the frame
+fifth word. The words already received are forwarded and the rest of the frame
 is lost, so no whole frame leaves, and a cut write is not performed. Words that
 arrive outside a frame (before the first start after a ring reset, after a cut,
 or after a frame's fifth word) are dropped and not forwarded.
@@ -492,7 +492,7 @@ spine, three edges later than the top.
   empty.
 - A write not yet acknowledged is dropped, and the ring side records the drop
   in its sticky bit. A dropped write to a node table of levels 1 to 7 or to
-  the leaf store may or may not have reached its table before the reset; the
+  the leaf store may or may not have reached its table before the reset. The
   outcome is free, and software writes it again.
 - A dropped write is never carried out after the reset. The core ignores the
   ring side's write request until it has seen that request low, and it keeps

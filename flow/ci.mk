@@ -1,8 +1,4 @@
 # CONTINUOUS INTEGRATION
-# Model tests, the bench on the RTL with coverage and mutants at each level, the partition through
-# global placement with its equivalence proof, both levels placed, the early sign-off of both levels,
-# the floorplan and scan target check, the scan shift and four-state reset simulations, and each own
-# check on its bad inputs.
 CI_OUT := build/ci
 CI_JOBS := 8
 

@@ -1,5 +1,4 @@
-# FORMAL PROOFS
-# Reset length of the partition reset path, proved with SymbiYosys and the Yices solver.
+# RESET LENGTH PROOF
 FORMAL_DIR := tests/formal/core_reset
 FORMAL_OUT := $(BUILD)/formal
 FORMAL_TIMEOUT_S := 120

@@ -1,7 +1,5 @@
 # SIGN-OFF
-# Both levels to GDS, the hand-off views with the budget check, the own checks that the sign-off command
-# does not make, then the command on the partition and on the top, whose check of levels reads the
-# partition's report.
+# The top's check of levels reads the partition's report, so the partition runs first.
 SIGNOFF_JOBS := 8
 
 .PHONY: signoff

@@ -129,8 +129,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_STAMPS)/synth
 	  SYNTH_STAGES=$(TOP_DIR)/synth_stages SYNTH_REPORTS=$(TOP_REPORTS)/1_synth $(SYNTH_RUN),$(TOP_LOGS)/1_synth.log)
 
 # FLOORPLAN
-# The plan (die, partition places, keep-out and pins) is computed first and applied by the
-# floorplan script.
+# The die, the partition places, the keep-out and the pins are computed first and then applied.
 $(TOP_STAMPS)/floorplan: $(TOP_DIR)/1_synth.v $(TOP_PART_LEF) FORCE
 	@$(STAMP) $@ $(TOP_DIR)/1_synth.v $(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_SDC) $(TOP_COMMON) \
 	  flow/common/checks.tcl flow/top/floorplan.tcl flow/scripts/top_floorplan.py flow/scripts/top_pins.py \
@@ -312,7 +311,8 @@ top-early: $(TOP_DIR)/3_2_place_dp.odb
 floorplan-cases:
 	@mkdir -p $(TOP_SCRATCH)
 	grep -v '^#' $(FLOORPLAN_CASES)/cases.txt | while read -r name level outcome extra; do \
-	  layers=M2-M7; [ $$level = partition ] && layers=M2-M6; \
+	  layers=M2-M7; \
+	  [ $$level = partition ] && layers=M2-M6; \
 	  status=0; \
 	  $(CHECK_FLOORPLAN) $$level --def $(FLOORPLAN_CASES)/$$name.def $(addprefix --lef ,$(FLOORPLAN_CASE_LEFS)) \
 	    --min-layer $${layers%-*} --max-layer $${layers#*-} $$extra > $(TOP_SCRATCH)/case.log 2>&1 || status=$$?; \
@@ -326,7 +326,6 @@ floorplan-cases:
 	done
 
 # SIZES BY UNIT
-# The tables of cells and registers by unit in the plan come from these reports.
 .PHONY: unit-sizes unit-sizes-cases
 unit-sizes: $(PART_DIR)/1_synth.v $(TOP_DIR)/1_synth.v
 	$(PYTHON) flow/scripts/unit_sizes.py $(PART_DIR)/1_synth.v --rtl rtl --cell-counts $(PART_REPORTS)/1_synth.cells.json \
@@ -338,7 +337,8 @@ unit-sizes: $(PART_DIR)/1_synth.v $(TOP_DIR)/1_synth.v
 
 unit-sizes-cases:
 	@mkdir -p $(TOP_SCRATCH)
-	status=0; $(PYTHON) flow/scripts/unit_sizes.py tests/cases/unit_sizes/unknown_prefix.v --rtl rtl \
+	status=0; \
+	$(PYTHON) flow/scripts/unit_sizes.py tests/cases/unit_sizes/unknown_prefix.v --rtl rtl \
 	  --json $(TOP_SCRATCH)/unit_sizes_case.json 2> $(TOP_SCRATCH)/unit_sizes_case.log || status=$$?; \
 	{ [ $$status = 1 ] && grep -qxFf tests/cases/unit_sizes/unknown_prefix.expected $(TOP_SCRATCH)/unit_sizes_case.log; } \
 	  || { cat $(TOP_SCRATCH)/unit_sizes_case.log; echo "unknown_prefix: should fail"; exit 1; }

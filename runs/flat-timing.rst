@@ -10,7 +10,7 @@ writes the flat clock report.
 Slack
 -----
 
-In ps, with TNS 0 in every run.
+Slack is in ps, and TNS is 0 in every run.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ no hold check.
 Clock report
 ------------
 
-Insertion and skew at SS in ``func``, measured from ``clk`` to every flop and SRAM clock pin.
+Insertion and skew are taken at SS in ``func``, from ``clk`` to every flop and SRAM clock pin.
 
 .. list-table::
    :header-rows: 1

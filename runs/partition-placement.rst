@@ -1,9 +1,9 @@
 Partition, placement
 ====================
 
-``sgc_partition`` at ``RULES_PER_LEAF`` = 4, synthesized, floorplanned, scan-swapped, with its power
-grid, globally placed with the chains stitched and detailed-placed. The clocks are ideal. Scan flops,
-clock gates, OCV derates and uncertainty are in.
+``sgc_partition`` at ``RULES_PER_LEAF`` = 4 was taken through synthesis, floorplan, scan swap and power
+grid, then global placement with the chains stitched and detailed placement. The clocks are ideal.
+Scan flops, clock gates, OCV derates and uncertainty are included.
 
 Sizes
 -----

@@ -1,10 +1,10 @@
 Partition, routing
 ==================
 
-``sgc_partition`` at commit a5dacac, ``RULES_PER_LEAF`` = 4, from placement through the clock tree,
-hold repair, global and detailed routing and fill to GDS, then through the whole sign-off run. Two
-routed layouts decided something. L1 had no port buffers and failed one sign-off check. L2 buffers
-every input at its pin and is the partition that the top uses.
+``sgc_partition`` at commit a5dacac, with ``RULES_PER_LEAF`` = 4, was taken from placement through
+the clock tree, hold repair, global and detailed routing and fill to GDS, then through the whole
+sign-off run. Two routed layouts decided something. L1 had no port buffers and failed one sign-off
+check. L2 buffers every input at its pin and is the partition that the top uses.
 
 Sizes
 -----

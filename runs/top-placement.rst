@@ -1,7 +1,7 @@
 Top, placement
 ==============
 
-``feltre_sgc`` synthesized with the partition as a black box, floorplanned around the four placed
+``feltre_sgc`` was synthesized with the partition as a black box, floorplanned around the four placed
 partition abstracts, scan-swapped, stitched into nine chains and placed. Clocks are ideal.
 
 .. list-table::

@@ -1,10 +1,10 @@
 Top, routing
 ============
 
-``feltre_sgc`` at commit a5dacac, around four copies of the routed partition (L2 of *Partition,
-routing*): clock trunk and taps, hold repair, global and detailed routing, fill, and the GDS merged
-with the partitions. An earlier route of the placement of b668e94, which used logic regions,
-overflowed, and the top now does without them.
+``feltre_sgc`` at commit a5dacac was routed around four copies of the routed partition (L2 of
+*Partition, routing*). The run covers the clock trunk and taps, hold repair, global and detailed
+routing, fill, and the GDS merged with the partitions. An earlier route of the placement of b668e94,
+which used logic regions, overflowed, and the top now does without them.
 
 Regions
 -------

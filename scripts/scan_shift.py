@@ -209,14 +209,17 @@ def prepare(args):
         level["chains"].append(record)
 
     ports = module_ports(sources[0], args.module)
-    if not ports.get("scan_in") or ports["scan_in"][1] != len(chains) or ports.get("scan_out") != ("output", len(chains)):
+    scan_in = ports.get("scan_in")
+    if not scan_in or scan_in[1] != len(chains) or ports.get("scan_out") != ("output", len(chains)):
         fail(f"{args.module} has no scan ports for {len(chains)} chains")
     models = threshold_models(args.kit_model, sources, out)
 
     # one shift phase a clock, each as long as its longest chain and the margin
     clocks = list(dict.fromkeys(chain["clock"] for chain in chains))
-    level["phases"] = [{"clock": clock, "cycles": args.margin + max(chain["length"] for chain in level["chains"]
-                                                                    if chain["clock"] == clock)} for clock in clocks]
+    level["phases"] = []
+    for clock in clocks:
+        longest = max(chain["length"] for chain in level["chains"] if chain["clock"] == clock)
+        level["phases"].append({"clock": clock, "cycles": args.margin + longest})
     bench = os.path.join(out, "scan_shift_tb.sv")
     with open(bench, "w") as stream:
         stream.write(bench_text(args.module, ports, clocks, [phase["cycles"] for phase in level["phases"]],

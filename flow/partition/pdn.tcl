@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
-# The SRAMs' supply rails run on M4 across the macro; the M5 straps above take vias down to them.
+# The SRAMs' supply rails run on M4 across the macro, and the M5 straps above take vias down to them.
 define_pdn_grid -name sram -macro -cells $::env(SRAM_MASTER) -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
 

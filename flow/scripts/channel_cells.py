@@ -39,7 +39,8 @@ counts = {index: [0, 0] for index in range(len(channels))}
 mouth = [0, 0]
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or master.getName().startswith(("TAPCELL", "FILLER")):
+    if (master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER")
+            or master.getName().startswith(("TAPCELL", "FILLER"))):
         continue
     box = inst.getBBox()
     x = (box.xMin() + box.xMax()) / 2 / dbu

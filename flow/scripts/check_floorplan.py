@@ -5,7 +5,7 @@ import sys
 
 import odb
 
-# Targets from the specification's floorplan, layer and scan sections.
+# TARGETS
 TARGETS = {
     "partition": {"top_layer": "M6", "chains": 8, "utilization": 0.53},
     "top": {"top_layer": "M7", "chains": 9, "keepout": 30.0, "channel": 12.0, "die": (445.616, 342.6)},

@@ -36,7 +36,11 @@ def read_input(path):
 def sram_roles(macros, patterns):
     roles = {}
     for macro in macros:
-        found = [kind + match.group(1) for kind, pattern in patterns.items() if (match := re.search(pattern, macro["name"]))]
+        found = []
+        for kind, pattern in patterns.items():
+            match = re.search(pattern, macro["name"])
+            if match:
+                found.append(kind + match.group(1))
         if len(found) != 1:
             sys.exit(f"floorplan: SRAM {macro['name']} matches {len(found)} roles")
         if found[0] in roles:

@@ -38,7 +38,7 @@ foreach net [lsort -unique $tied] {
 }
 check_constraints
 
-# die, partition places, keep-out and pins of the plan
+# computed die, partition places, keep-out and pins
 source $::env(TOP_PLAN)
 
 # DIE AND ROWS
