@@ -6,8 +6,10 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # CASE ANALYSIS
-# Every scan flop takes its scan input while shifting.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds scan_en high, so every scan flop takes its scan input and every clock gate is open.
+# The constant is set on the scan flops' SE pins rather than on the port. With the clock gate's test
+# enable held high, the timer drops its rising arc, and the gated registers would get no clock.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -54,6 +56,10 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # Beside their port budgets they keep a bound of one period to the first stage and have no hold check.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# The scan enable also reaches the test enables of the ring-domain clock gates. It changes only while
+# both clocks are stopped, so it has no timing relation to ring_clk.
+set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 # CROSSINGS
 # The two clock pins are driven apart while shifting, so the clocks stay asynchronous, and each chain holds

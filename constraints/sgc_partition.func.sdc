@@ -37,12 +37,16 @@ set_input_delay {*}$core -max 600 [get_ports wr_data*]
 set_input_delay {*}$core -min 0 [get_ports wr_data*]
 
 # response, to the spine registers at the pins
+# The merge registers that take the responses are clocked up to about 12 ps after the port registers'
+# mean at the fast corner, so the responses must hold 20 ps past it.
 set response_outputs [get_ports {rsp_* parity_error}]
 set_output_delay {*}$core -max 400 $response_outputs
-set_output_delay {*}$core -min 0 $response_outputs
+set_output_delay {*}$core -min -20 $response_outputs
 
 # scan chains and scan enable
-set scan_delay [expr {0.3 * $core_period}]
+# The scan links cross or climb the spine and take up to about 445 ps at the top, so the scan ports get
+# 60% of the period. No functional path runs through them.
+set scan_delay [expr {0.6 * $core_period}]
 set_input_delay {*}$core -max $scan_delay [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max $scan_delay [get_ports scan_out*]

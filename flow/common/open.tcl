@@ -58,6 +58,16 @@ proc propagate_clocks {} {
     set_mode func
 }
 
+# The functional mode holds scan_en constant, and the timer then gives its net no slew, although the
+# tester switches it. The design repair runs with scan_en free, so that its tree gets buffered for the
+# slew that sign-off measures, and the constraints are read again after it.
+proc repair_design_scan_free {} {
+    set_mode func
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    read_constraints
+}
+
 # The functional mode takes the corners' scenes, and the shift mode gets its own.
 set_mode func
 if {"shift" in $timing_modes} {

@@ -8,7 +8,7 @@ buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design_scan_free
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -8,7 +8,7 @@ global_route -congestion_report_file $::env(REPORTS)/5_1_route_global.congestion
 # TIMING REPAIR ON ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_scan_free
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

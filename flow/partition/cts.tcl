@@ -154,11 +154,13 @@ dict for {name slack} $worst {
 }
 puts "write-data registers: [dict size $worst], worst hold slack at their SRAM pins:\
     [format %.1f [tcl::mathfunc::min {*}[dict values $worst]]] ps, delay cells: $write_data_hold"
+set_dont_use $::env(DONT_USE_CELLS)
 
 # TIMING REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design_scan_free
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
 

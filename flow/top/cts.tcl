@@ -170,7 +170,7 @@ read_constraints
 
 # TIMING REPAIR
 {*}$estimate
-repair_design
+repair_design_scan_free
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 report_hold_endpoint_classes $::env(REPORTS)/4_1_cts.hold_ends.txt $hold_scenes $::env(TOP_HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) {*}[router_options repair_timing_hold]

@@ -5,7 +5,8 @@ set_clock_transition $::env(TOP_IDEAL_CLOCK_SLEW) [all_clocks]
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design_scan_free
+set_clock_transition $::env(TOP_IDEAL_CLOCK_SLEW) [all_clocks]
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 
 # DETAILED PLACEMENT
