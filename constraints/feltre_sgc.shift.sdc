@@ -58,8 +58,9 @@ set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n ring_r
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # The scan enable also reaches the test enables of the ring-domain clock gates. It changes only while
-# both clocks are stopped, so it has no timing relation to ring_clk.
-set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+# both clocks are stopped, so it keeps a bound of one shift period there, as the reset pins do, and not
+# the crossings' bound of one core period.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 # CROSSINGS
 # The two clock pins are driven apart while shifting, so the clocks stay asynchronous, and each chain holds

@@ -25,4 +25,4 @@ ci-sim: ci-flow top-place
 	$(MAKE) xcheck scan-shift
 
 ci-cases: ci-flow top-place
-	$(MAKE) floorplan-cases hold-share-cases scan-cases xcheck-cases unit-sizes-cases reset-proof
+	$(MAKE) floorplan-cases hold-share-cases scan-cases xcheck-cases unit-sizes-cases reset-proof handoff-cases

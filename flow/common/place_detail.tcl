@@ -6,6 +6,12 @@ source flow/common/checks.tcl
 # The clock input gets its tree instead.
 buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
 
+# buffer_ports passes over scan_en, which case analysis holds, so it gets its own buffer, kept through
+# the repairs.
+set scan_en_buffer [insert_buffer -net scan_en -buffer_cell $::env(PORT_BUFFER) -buffer_name scan_en_port \
+    -net_name scan_en_buffered]
+set_dont_touch $scan_en_buffer
+
 # REPAIR
 estimate_parasitics -placement
 repair_design_scan_free
