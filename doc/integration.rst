@@ -9,27 +9,118 @@ level's pins, supplies and keep-out. Port behaviour is specified in
 *Feltre-SGC interface*, and the floorplan and clock budgets in *Feltre-SGC
 plan*.
 
-Ports and clocks
+The figures here come from the hand-off of commit b2693b2, the layout of
+release 1.0. Figures marked *estimate* rest on the kit's SRAM model, which has
+a typical view only.
+
+Outline and pins
 ----------------
 
-The ports are listed in *Feltre-SGC interface*, section Top-level ports.
+The die is 445.616 × 342.6 um and is frozen. The partitions are
+191.808 × 154.98 um each, two on each side of a 50 um spine, the left pair
+mirrored (MY) and the right pair placed R0, with their lower left corners at
+(6, 10.368) for ``u_part0``, (247.808, 10.368) for ``u_part1``, (6, 177.216)
+for ``u_part2`` and (247.808, 177.216) for ``u_part3``.
+
+Every signal pin of the block is on M5, on the bottom and top edges within
+the width of the spine. Positions are pin centres, measured from the die's
+lower left corner, and were read from the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 12 22 48
+
+   * - Edge
+     - Pins
+     - Pitch (um)
+     - x (um)
+     - Pins, west to east
+   * - bottom
+     - 160
+     - 0.192
+     - 202.476 to 233.004
+     - ``req_valid``, ``req_dir``, ``req_proto``, ``req_sport``,
+       ``req_dport``, ``req_tag``, ``req_addr``, ``req_id``, ``rst_n``,
+       ``clk``, ``req_ready``, ``rsp_valid``, ``rsp_action``, ``rsp_rule``,
+       ``rsp_id``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - top
+     - 70
+     - 0.672
+     - 199.308 to 245.676
+     - ``ring_in_valid``, ``ring_in_start``, ``ring_in_data``,
+       ``ring_rst_n``, ``ring_clk``, ``ring_out_valid``, ``ring_out_start``,
+       ``ring_out_data``
+
+Buses run from bit 0 at the west. The ring enters at the west half of the top
+edge and leaves from the east half, so the chip's ring should run west to east
+past the block. The scan ports of chain 8 sit at the bottom with the others,
+although the ring-domain flops are at the top of the spine.
+
+The pin order file of the hand-off (``pin_order.csv``) lists every pin with
+its layer, edge, order along the edge and position: the partition's pins in
+the partition's own frame and in each placed copy, mirror included, and the
+top's pins. ``pin_order.txt`` sums it up by edge. Each partition has 297
+signal pins on M4, all on its spine-facing edge (west in its own frame), from
+10.524 to 67.356 um above its bottom edge at a 0.192 um pitch, with its clock
+pin at 33.18 um. In the die they lie at x 197.766 um (``u_part0``,
+``u_part2``) and 247.850 um (``u_part1``, ``u_part3``), over y 20.892 to
+77.724 um for the lower pair and 187.74 to 244.572 um for the upper pair. The
+chip does not connect to them.
+
+Clocks
+------
+
 There are two clocks, asynchronous to each other.
 
 - ``clk`` (0.8888 ns, 1.125 GHz) runs the request and response links, the
   pipeline and all four partitions.
 - ``ring_clk`` (5.0 ns, 200 MHz) runs the ring ports and the ring node only.
 
-``clk`` enters on the bottom edge at the spine and drives one root buffer
-beside its pin. From there the block's own trunk and trees reach every flop
-and SRAM clock pin, and the chip needs no clock balancing inside the block.
-``ring_clk`` enters on the top edge and feeds only the ring-domain logic at
-the top of the spine. The insertion delays are in *Feltre-SGC plan*, section
-Clock tree, and in the clock report of the hand-off.
+``clk`` enters on the bottom edge at x 222.828 um, on the M5 track next to
+the spine's centre line (x 222.808 um). A root buffer sits beside the pin, and
+the block's own trunk and trees reach every flop and SRAM clock pin, so the
+chip balances no clock inside the block. ``ring_clk`` enters on the top edge at
+the same x and feeds only the ring-domain logic at the top of the spine.
+
+The chip delivers an ideal edge at the ``clk`` pin, driven as by
+``BUFx2_ASAP7_75t_R``. The block's port budgets count from the mean clock
+arrival at its own port registers, which lies 299.2 ps after the pin at SS
+and 199.3 ps at FF. The
+Liberty views carry the block's insertion as the clock tree path of ``clk``,
+and the chip's tree should balance its registers on the request and response
+links to that insertion, not to the pin.
+
+.. list-table:: Flat clock figures (clock report of the hand-off)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Sinks
+     - SS
+     - FF
+   * - every flop and SRAM clock pin, insertion
+     - 310.2 ps
+     - 213.3 ps
+   * - every flop and SRAM clock pin, skew
+     - 42.0 ps
+     - 36.8 ps
+   * - partition port registers, skew over all copies
+     - 12.0 ps
+     - 16.8 ps
+   * - SRAM clock pins, skew over all copies (*estimate*)
+     - 10.8 ps
+     - 12.3 ps
+   * - partition clock pins, spread
+     - 6.1 ps
+     - 7.6 ps
+
+The requirement (595 ps insertion, 100 ps skew) is checked at both corners.
+The near pair is padded to the far pair at SS, so at FF, where the pads run
+faster, the two pairs part. The partition clock pins of the near pair lie at
+117.9 ps and of the far pair at 112.1 ps at SS, and at 76.7 and 84.2 ps at
+FF.
 
 The block is timed with these port budgets in ``func``. Each counts from the
-mean clock arrival at the block's port registers. The Liberty views of the
-hand-off include the clock insertion inside the block in their arcs, and the
-chip times the block with them.
+mean clock arrival at the block's port registers.
 
 .. list-table::
    :header-rows: 1
@@ -48,154 +139,43 @@ chip times the block with them.
      - output delay 2.0 ns
 
 Every input, the clocks included, is timed as driven by
-``BUFx2_ASAP7_75t_R``, and every output with a 3 fF load. ``rst_n`` and
-``ring_rst_n`` enter synchronizers and have no budget beyond one period of
-their clock.
+``BUFx2_ASAP7_75t_R``, and every output with a 3 fF load. The minimum delays
+are 0. ``rst_n`` and ``ring_rst_n`` enter synchronizers and have no budget
+beyond one period of their clock.
 
-Pins
-----
-
-All signal pins are on M5, on the bottom and top edges within the width of
-the spine. Positions are the pin centres, measured from the die's lower left
-corner.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 14 20 54
-
-   * - Edge
-     - Pitch (um)
-     - x (um)
-     - Pins, west to east
-   * - bottom
-     - 0.192
-     - 202.476 to 233.004
-     - ``req_valid``, ``req_dir``, ``req_proto``, ``req_sport``,
-       ``req_dport``, ``req_tag``, ``req_addr``, ``req_id``, ``rst_n``,
-       ``clk``, ``req_ready``, ``rsp_valid``, ``rsp_action``, ``rsp_rule``,
-       ``rsp_id``, ``scan_en``, ``scan_in``, ``scan_out``
-   * - top
-     - 0.672
-     - 199.308 to 245.676
-     - ``ring_in_valid``, ``ring_in_start``, ``ring_in_data``,
-       ``ring_rst_n``, ``ring_clk``, ``ring_out_valid``, ``ring_out_start``,
-       ``ring_out_data``
-
-``clk`` and ``ring_clk`` sit at x 222.828 um, on the M5 track next to the
-spine's centre line (x 222.808 um). Buses run from bit 0 at the west. The
-abstract LEF of the hand-off holds every pin's shape.
-
-The ring enters at the west half of the top edge and leaves from the east
-half. The chip's ring should therefore run west to east past the block.
-
-The scan ports of chain 8 sit at the bottom with the others, although the
-ring-domain flops are at the top of the spine. Their wires run the length of
-the spine and are timed in ``shift`` only.
-
-Inside the block, each partition has 297 signal pins on M4 on its
-spine-facing edge, from 11.58 to 68.41 um above its bottom edge at a 0.192 um
-pitch, with its clock pin at 34.236 um. Their order is the pin order file of
-the hand-off. The chip does not connect to them.
-
-Monitor keep-out
-----------------
-
-The chip's process and temperature monitor sits on the spine a third of the
-way up, in a keep-out of 30 × 30 um whose coordinates are given in
-*Feltre-SGC plan*, section Die. The block places no cell there and routes no
-signal on M1 to M7 over it. Its supply straps on M8 and M9 may pass over it.
-
-The block routes nothing to the monitor. Its connections and supplies must
-reach it from the chip level. The block's M8 and M9 straps pass over the
-keep-out without an opening, so an opening that the monitor needs changes the
-block's power grid.
-
-Supplies
---------
-
-The block has one supply and one ground. Its supply pins are on M9, where
-the M8 and M9 straps are 0.6 um wide, at a 7 um pitch on M8 and a 4 um
-pitch on M9, over the whole die. The M9 straps reach the partitions' M6 supply pins through via stacks, and M5
-straps and M1 and M2 rails carry the supplies to the top's own cells. The
-chip connects to the block's M9 straps. The block's static IR-drop limit
-counts from those M9 pins. The drop in the chip grid up to them is outside the
-block's share.
-
-The IR analysis counts each of the 36 SRAMs at 3 mW and the standard cells at
-the activity of the testbench's workload run, at the typical corner.
-
-Reset sequencing
-----------------
+Resets
+------
 
 Both resets are asynchronous at the pin and synchronized inside, and every
 flop inside resets synchronously. The clocks must therefore run while their
 reset is low.
 
-- ``rst_n`` must be low for at least one ``clk`` edge. The block stretches it
-  internally to at least eight cycles. The chip needs no timer, since
-  ``req_ready`` rises when the block can take requests.
-- ``ring_rst_n`` must be low for at least one ``ring_clk`` edge. It is not
-  stretched.
-- Either reset may be applied alone in operation. What each one clears and
-  keeps is specified in *Feltre-SGC interface*, section Resets.
-
 At power-up, assert both resets with both clocks running for at least ten
 cycles of each clock, and release them in any order. The core reset stretcher
-holds a history of eight samples, which is known only after eight low
-samples. Software writes the tables again after every core reset, which
-clears the range table, the default partition, the default actions and the
-root nodes. Node tables and leaf words are kept across a core reset. After
-power-up their contents are unknown, but no lookup reaches them until their
-parents are written. While the core is in reset the block refuses ring
-writes with the status "refused in reset", and software retries them.
+keeps a history of eight synchronized samples, which is known only after
+eight low samples, and the synchronizer adds two. SRAM contents are unknown
+after power-up, but no lookup reaches them until their parents are written.
 
-Configuration ring
-------------------
+Each reset may also be applied alone in operation. What each one clears and
+keeps, and the edges at which it acts, are specified in *Feltre-SGC
+interface*, section Resets.
 
-The block is one node on a daisy-chained ring. ``ring_in_*`` comes from the
-previous node's ``ring_out_*``, and every node forwards each word one ring
-cycle after it arrives. A node takes a frame whose hop count is 0 on arrival,
-and every frame leaves with its count decremented (0 becomes 255). Software
-therefore addresses a node by the number of nodes between the ring's source
-and that node, starting at 0. A ring holds at most 255 nodes.
+- ``rst_n`` must be low for at least one ``clk`` edge. The block stretches it
+  to at least eight cycles and keeps ``req_ready`` low until every partition
+  has left reset, so the chip needs no timer. It clears the range table, the
+  default partition, the default actions and the root nodes, which software
+  writes again. Node tables and leaf words are kept. While the core is in
+  reset the block refuses ring writes with the status "refused in reset", and
+  software retries them.
+- ``ring_rst_n`` must be low for at least one ``ring_clk`` edge and is not
+  stretched. Lookups go on through it, and a write that the core has already
+  copied is finished.
 
-Frame format, status codes and the read-back data are in *Feltre-SGC
-interface*, section Configuration ring. A frame returns to the source with its
-status filled in by the node that took it.
+Scan
+----
 
-Hand-off
---------
-
-``make handoff`` writes the hand-off from the routed databases of both levels
-into one folder:
-
-- the GDS of the whole block, with the four partitions merged in,
-- the block's abstract LEF,
-- the block's Liberty at the slow, typical and fast corners,
-- the netlists and extractions (SPEF) of the top and of the partition, whose
-  extraction serves each of the four copies,
-- the block's constraints by mode, ``func`` and ``shift``,
-- the partition's views, its LEF and its Liberty at the three corners,
-- the partition budgets, which are the partition's functional constraints,
-- the partition's pin order,
-- the clock report, with the insertion delay at every partition port
-  register and every SRAM clock pin in each placed copy (``u_part0`` to
-  ``u_part3``).
-
-The Liberty views are written one corner per session, from constraints
-without a driving cell on the clock inputs, which keeps the chip's clock
-buffer from being counted twice. The routed databases of both levels stay in
-the build folder and are not copied. Figures that rest on the kit's
-typical-only SRAM model are estimates, and the README states whether the
-block is signed off.
-
-Modes
------
-
-The block has two timing modes. In ``func`` the clocks run as above and
-``scan_en`` is held low. In ``shift`` both clocks run at 10 ns (100 MHz),
-driven apart by the tester, with ``scan_en`` high, which also opens every
-clock gate. The block is full scan with nine chains:
+The block is full scan with nine chains, each of one clock. Lengths are from
+the scan chain files of the layouts.
 
 .. list-table::
    :header-rows: 1
@@ -203,13 +183,216 @@ clock gate. The block is full scan with nine chains:
    * - Chain
      - Clock
      - Order from ``scan_in`` to ``scan_out``
-   * - 0 to 7
+     - Flops
+   * - 0, 2, 4, 6
      - ``clk``
-     - top flops, then chain ``k`` of partitions 0, 1, 2 and 3
+     - 317 top flops, then chain ``k`` of partitions 0, 1, 2 and 3
+       (528 flops each)
+     - 2,429
+   * - 1, 3, 5, 7
+     - ``clk``
+     - 317 top flops, then chain ``k`` of partitions 0, 1, 2 and 3
+       (529 flops each)
+     - 2,433
    * - 8
      - ``ring_clk``
      - ring-domain flops
+     - 255
 
-Each chain holds flops of one clock only. ``scan_out`` is tied low in the RTL
-and connected when the chains are stitched. A capture cycle at the shift rate
-is covered by the ``func`` timing, which is stricter.
+Every chain is non-inverting from ``scan_in`` to ``scan_out``. In ``shift``
+both clocks run at 10 ns (100 MHz), driven apart by the tester, with
+``scan_en`` high, which also opens every clock gate. A capture cycle at the
+shift rate is covered by the ``func`` timing, which is stricter.
+
+The design's timing rests on ``scan_en`` being steady in each mode. The
+``func`` constraints hold it at 0 and the ``shift`` constraints at 1 at both
+levels, and the layout flow reads the same files, so no path that starts with
+a change of ``scan_en`` is timed anywhere within a clock domain. The tester
+must therefore change ``scan_en`` only while both clocks are stopped, and at
+least one shift period (10 ns) before the next edge of either clock. With
+``scan_en`` free, the flat timing at SS measures 1,612.7 ps from the pin to the
+last scan flop that it reaches (``u_part3/u_level4.node[6]``, in
+``scan_en_settle.txt`` of the hand-off), so two core cycles (1,777.6 ps) would
+leave only 165 ps before setup and uncertainty, and the rule keeps 10 ns.
+
+The ``shift`` constraints hold the scan flops' ``SE`` pins at 1 rather than
+the ``scan_en`` port. With a clock gate's test enable held high, the timer
+drops the gate's rising arc, and the flops behind it would not be timed. With
+the constant on the flops, every clock gate passes its clock in ``shift`` and
+every flop is timed. ``scan_en`` reaches the ring-domain clock gates with a
+bound of one shift period.
+
+Supplies
+--------
+
+The block has one supply and one ground. Its supply pins are the M9 straps,
+111 per net, which run north to south over the whole die. M9 straps are
+0.6 um wide at a 4 um pitch with 1.2 um between ``VDD`` and ``VSS``, and M8
+straps 0.6 um wide at a 7 um pitch with 2 um between them, offset 4 um.
+The M9 straps reach the partitions' M6 supply pins through via stacks, and
+the M8 straps reach the spine's M5 straps. The chip connects to the M9
+straps.
+
+The static IR analysis feeds each net at all of its M9 strap pins, which are
+the block's supply pins, since the top's sign-off configuration names no
+source points of its own. The drop in the chip grid up to those straps is
+outside the block's share, 2.0% at the top and 1.0% inside a partition. Each
+of the 36 SRAMs counts at 3 mW (*estimate*) and the standard cells at the
+activity of the testbench's workload run, at the typical corner. The drop is
+FIGURE-TBD(ir_drop_top) at the top and FIGURE-TBD(ir_drop_partition) in the
+partition (*estimate*).
+
+Monitor keep-out
+----------------
+
+The chip's process and temperature monitor sits on the spine a third of the
+way up, in a keep-out from x 207.792 to 237.816 um and y 99.09 to 129.33 um
+(30.024 × 30.24 um), as read from the routed top. The block places no cell
+there and routes no signal on M1 to M7 over it. Its M8 and M9 straps pass over
+the keep-out without an opening, so an opening that the monitor needs changes
+the block's power grid. The block routes nothing to the monitor, whose
+connections and supplies come from the chip level.
+
+Partition budgets
+-----------------
+
+Each partition was built to the input and output delays of its own
+constraints, counted from the mean clock arrival at its registers. The
+minimum delays are 0 on inputs and on ``scan_out``, and -20 ps on the
+responses and on every output in ``shift``, so that the outputs hold 20 ps past
+the mean, since the merge registers are clocked up to about 12 ps after it at
+FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Direction
+     - ``func`` (ps)
+     - ``shift`` (ps)
+   * - ``req_*``, ``wr_valid``, ``wr_target``, ``wr_addr``, ``rst_n``
+     - input
+     - 400
+     - 4,000
+   * - ``wr_data``
+     - input
+     - 600
+     - 4,000
+   * - ``rsp_*``, ``parity_error``
+     - output
+     - 400
+     - 4,000
+   * - ``scan_in``, ``scan_out``
+     - input, output
+     - 533.28
+     - 4,000
+   * - ``scan_en``
+     - input
+     - 533.28, held at 0
+     - 4,000
+
+The scan ports get 60% of the core period because the links between
+partitions cross or climb the spine, and no functional path runs through them.
+In ``shift`` the top holds its own ports to 30% of the shift period, and its
+links and the scan enable's tree add up to about 750 ps on the way to a
+partition pin, so every partition port gets 40%.
+
+The delays are expressions of the layout's clock arrivals, so we evaluate them
+in a timing session of the partition alone, at SS for the maximum and at FF
+for the minimum. The constraints hang each delay on the register whose clock
+arrival is nearest the mean, and the timer takes that register's late arrival
+for a maximum and its early arrival for a minimum. Referred to the mean, an
+input's budget is therefore 18.3 ps larger at SS and its minimum 9.9 ps below
+the mean at FF, and the
+output budgets move the other way.
+
+The flat figure of each pin in each placed copy comes from the flat timing
+session, at SS for setup and FF for hold. We take the same leaf pin inside
+the partition in both sessions, the first loads of an input and the driver of
+an output, and refer each session's arrival (input) or required time (output)
+to its own mean register clock arrival. That mean is taken over the
+partition's registers, midway between their early and late arrivals, with
+SRAMs and clock gates left out, as the constraints take it. The difference is
+the slack of the budget, and the flat figure is the budget less that slack for
+setup and plus it for hold. For an input the flat figure is the latest (or
+earliest) arrival at the pin, and for an output it is the time the top needs
+from the pin to its capturing register, as an equivalent output delay.
+
+``sgc_partition.budgets.tsv`` of the hand-off gives every port in each mode
+and copy, with the delay of the constraints, the budget referred to the mean,
+the flat figure, the slack and its status. ``sgc_partition.budgets.txt`` gives
+the worst slack of each copy and mode and the worst of each port group. A
+budget that a copy misses fails ``make handoff``.
+
+.. list-table:: Worst budget slack (ps)
+   :header-rows: 1
+
+   * - Copy
+     - ``func`` setup
+     - ``func`` hold
+     - ``shift`` setup
+     - ``shift`` hold
+   * - ``u_part0``
+     - +40.0
+     - +5.7
+     - +699.1
+     - +5.7
+   * - ``u_part1``
+     - +75.5
+     - +6.2
+     - +697.8
+     - +6.2
+   * - ``u_part2``
+     - +147.7
+     - +12.0
+     - +277.3
+     - +12.0
+   * - ``u_part3``
+     - +98.8
+     - +9.8
+     - +270.7
+     - +9.8
+
+Estimates
+---------
+
+These hand-off figures rest on the SRAM's typical-only model, timed with a
+10% derate at every corner, and are estimates:
+
+- the insertion and skew at the SRAM clock pins in the clock report, and the
+  whole-design skew where an SRAM clock pin is the earliest sink,
+- the slack of every path that starts or ends at an SRAM, inside the
+  partition's Liberty views and in the flat timing summaries,
+- the static IR drop and the power, with each SRAM at 3 mW.
+
+Hand-off
+--------
+
+``make handoff`` builds the hand-off from a clean checkout into
+``build/handoff``:
+
+- the top's GDS with the four partitions merged in (``feltre_sgc.gds``) and
+  the partition's GDS,
+- the routed databases and DEF of the top and of the partition,
+- the block's abstract LEF and its Liberty at SS, TT and FF, and the
+  partition's,
+- the netlists and extractions (SPEF) of both levels, the partition's serving
+  each of its four copies,
+- the constraints of both modes for each level,
+- the flat timing summaries of both modes at SS and FF,
+- the partition budgets, the pin order and the clock report, with the
+  insertion at every partition port register and SRAM clock pin in each
+  placed copy at SS and FF (``clock_handoff.tsv``),
+- ``contents.txt``, the list of files.
+
+The Liberty views are written one corner per session, from constraints
+without a driving cell, which keeps the chip's clock buffer from being counted
+twice. Each view is checked to carry its corner's name and the kit's nominal
+voltage and temperature for that corner. The constraints source the sign-off
+command's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``), so a
+chip flow without it must replace ``at_mean_arrival`` with a reference
+register of its own. ``make handoff-cases`` runs each check of the hand-off on
+a small good case and a bad one, which must fail.
+
+The README states whether the block is signed off.

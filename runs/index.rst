@@ -110,3 +110,43 @@ has not run.
      - 0
      - 0 sign-off DRC violations after the fix
      - 1,605.8
+   * - :doc:`partition-floorplan`
+     - 87c4cb2
+     - sgc_partition
+     - GDS, flow's own extraction
+     - +43.7
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0 router markers
+     - 2,751.4
+   * - :doc:`scan-enable-modes`
+     - 46b2c9d
+     - both levels
+     - clock tree
+     - +28.8 (partition)
+     - 0
+     - +7.7 (FF, partition)
+     - not routed
+     - not routed
+     - 2,706.6 (partition)
+   * - :doc:`top-hold-buffers`
+     - 46b2c9d, classes of the old layout at ce53ed7
+     - feltre_sgc
+     - GDS
+     - +129.9
+     - 0
+     - +15.8 (FF)
+     - 0
+     - 0 router markers
+     - 1,549.3
+   * - :doc:`closure-signoff`
+     - 87c4cb2 to 6c1149a
+     - both levels
+     - whole sign-off of the partition, quick runs of the top
+     - +43.6 (partition, sign-off)
+     - 0
+     - +10.1 (FF, partition, sign-off)
+     - 0
+     - 0
+     - 2,751.4 (partition)
