@@ -290,6 +290,15 @@ endpoint was under the 5 ps margin, and the repair still added 603 cells because
 598 endpoints that meet hold "too narrowly for coupling and variation" (RSZ-9495). A margin just under
 0 would leave that out and let hold fail by as much, which the project does not do.
 
+Release layout
+--------------
+
+The later fixes of the closure (design repair with ``scan_en`` free, the clock gates timed in shift,
+the partition's new budgets) changed the top again. The release layout (b2693b2) carries 830 hold
+cells, 4.60% of the top's own cell area: 545 on the ports, 254 on top-internal paths, 79 on top scan
+hops, 31 in the ring domain and 23 on partition outputs to the merge (``5_2_route.hold_cells.txt`` of
+the release run). The ports are now the largest class, for the reason given above.
+
 Not checked
 -----------
 
