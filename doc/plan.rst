@@ -191,21 +191,21 @@ count by about half.
    * - ``sgc_partition``, each
      - 13,500 and 9 SRAMs
      - 13,508 and 9 SRAMs
-     - 15,759 and 9 SRAMs
+     - 15,747 and 9 SRAMs
      - 27,000
    * - ``feltre_sgc``, own cells
      - 6,100
-     - 6,077
-     - 9,496
+     - 6,081
+     - 8,461
      - 12,200
    * - whole design
      - 72,500 placed and 36 SRAMs
-     - 60,109 and 36 SRAMs
-     - 72,532 and 36 SRAMs
+     - 60,113 and 36 SRAMs
+     - 71,449 and 36 SRAMs
      -
 
-The placed figures are the final cell counts of the routed levels
-(*Partition, routing* and *Top, sign-off*). Placement, the clock trees and
+The placed figures are the final cell counts of the routed levels of
+release 1.0 (*Release 1.0*). Placement, the clock trees and
 hold repair add the difference, mostly buffers.
 
 The two tables below count the synthesized netlists ``1_synth.v`` of each
@@ -334,17 +334,17 @@ level or root that holds them.
      - 0
    * - ``u_ingress``
      - ``sgc_ingress``
-     - 273
+     - 272
      - 126
      - 1
    * - ``u_dispatch``
      - ``sgc_dispatch``
-     - 2,046
+     - 2,045
      - 940
      - 18
    * - ``u_spine0`` to ``u_spine3``, each
      - ``sgc_spine``
-     - 580
+     - 580, 580, 580 and 581
      - 302
      - 4
    * - ``u_merge``
@@ -354,12 +354,12 @@ level or root that holds them.
      - 0
    * - ``u_write_ctrl``
      - ``sgc_write_ctrl``
-     - 606
+     - 609
      - 213
      - 1
    * - ``u_write_cdc``
      - ``sgc_write_cdc``
-     - 330
+     - 332
      - 155
      - 5
    * - ``u_ring_node``
@@ -369,7 +369,7 @@ level or root that holds them.
      - 0
    * - total
      -
-     - 6,077
+     - 6,081
      - 2,791
      - 41
    * - ``u_part0`` to ``u_part3``
@@ -702,7 +702,7 @@ buses past the keep-out use these layers (*Top, routing*):
      - 21
      - 15
 
-The top's own logic is 6,077 cells at synthesis, 2,791 of them registers (see
+The top's own logic is 6,081 cells at synthesis, 2,791 of them registers (see
 Sizes). The spine width is set by routing, not by cells.
 
 The top's cells are placed without regions. Regions that held the request-side
