@@ -390,7 +390,7 @@ The Liberty views are written one corner per session, from constraints
 without a driving cell, which keeps the chip's clock buffer from being counted
 twice. Each view is checked to carry its corner's name and the kit's nominal
 voltage and temperature for that corner. The constraints source the sign-off
-command's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``), so a
+command's procedure for the mean clock arrival (``/opt/signoff/sdc.tcl``), so a
 chip flow without it must replace ``at_mean_arrival`` with a reference
 register of its own. ``make handoff-cases`` runs each check of the hand-off on
 a small good case and a bad one, which must fail.

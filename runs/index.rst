@@ -150,3 +150,13 @@ has not run.
      - 0
      - 0
      - 2,751.4 (partition)
+   * - :doc:`release-1.0`
+     - b2693b2
+     - both levels, flat
+     - GDS, whole sign-off of both levels, hand-off
+     - +37.6 (partition), +97.9 (top), +43.9 flat
+     - 0
+     - +9.7 (partition), +11.4 (top), +9.7 flat (FF)
+     - 0
+     - 0 on the sampled windows
+     - 2,723.2 (partition), 1,516.3 (top)
