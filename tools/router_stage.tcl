@@ -9,6 +9,7 @@ set stage_checks {
     route_global.tcl {placement clocked timed power_grid}
     route_detail.tcl {placement clocked timed power_grid routed route_violations}
     finish.tcl {placement clocked timed power_grid routed route_violations}
+    layout_eco.tcl {placement clocked timed power_grid routed route_violations}
     views.tcl {}
 }
 
@@ -40,7 +41,7 @@ if {[info exists ::env(CORNERS)]} {
 
 # The technology LEF gives M5 and Pad density limits, which no step of the router holds (DRT-9890). The
 # kit's KLayout deck has no density rule either.
-if {[file tail $::env(STAGE_SCRIPT)] in {route_detail.tcl finish.tcl}} {
+if {[file tail $::env(STAGE_SCRIPT)] in {route_detail.tcl finish.tcl layout_eco.tcl}} {
     lappend allowed DRT-9890
 }
 

@@ -5,6 +5,9 @@ SIM_SEED := 1
 SIM_TIMEOUT_S := 900
 SIM_OUT := $(BUILD)/sim
 
+# The partition's build folder: 1.0's, or the ECO's for release 1.1.
+SIM_PART_DIR := $(BUILD)/sgc_partition
+
 # Four states from X. Netlists use the kit's cell models without their specify blocks. A run that
 # exceeds its time limit is killed and fails. $(call sim_run,FILE_LIST,TOP,FOLDER)
 sim_run = /usr/bin/time -f %e -o $(3)/sim.time timeout $(SIM_TIMEOUT_S) \
@@ -21,7 +24,7 @@ $(if $(wildcard $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_*.v),,$(error no ASAP7 
 # Every chain of a level shifts a random pattern with scan_en high and the resets inactive, from the
 # level's latest stitched netlist. The top runs with the partitions' netlists inside.
 SCAN_PART_LEFS := $(LEF_FILES)
-SCAN_TOP_LEFS := $(TECH_LEF) $(CELL_LEFS) $(BUILD)/sgc_partition/views/sgc_partition.lef
+SCAN_TOP_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SIM_PART_DIR)/views/sgc_partition.lef
 SCAN_PREPARE := $(PYTHON) scripts/scan_shift.py prepare $(addprefix --kit-model ,$(KIT_MODELS)) \
   --model $(SRAM_MODEL) --high rst_n --high ring_rst_n
 
@@ -36,28 +39,28 @@ endef
 scan-shift: scan-shift-part scan-shift-top
 
 scan-shift-part:
-	$(call scan_shift_run,$(SIM_OUT)/scan/partition,--module sgc_partition --level-dir $(BUILD)/sgc_partition \
+	$(call scan_shift_run,$(SIM_OUT)/scan/partition,--module sgc_partition --level-dir $(SIM_PART_DIR) \
 	  $(addprefix --lef ,$(SCAN_PART_LEFS)))
 
 scan-shift-top:
 	$(call scan_shift_run,$(SIM_OUT)/scan/top,--module feltre_sgc --level-dir $(BUILD)/feltre_sgc \
-	  --partition-dir $(BUILD)/sgc_partition $(addprefix --lef ,$(SCAN_TOP_LEFS) $(SRAM_LEF)))
+	  --partition-dir $(SIM_PART_DIR) $(addprefix --lef ,$(SCAN_TOP_LEFS) $(SRAM_LEF)))
 
 # Cases made from each level's latest netlist: each bad one must fail on its own chains, and the good
 # one pass on all.
 SCAN_CASES := tests/cases/scan
 SCAN_CASES_OUT := $(SIM_OUT)/cases/scan
-SCAN_LEVEL_partition := --module sgc_partition --level-dir $(BUILD)/sgc_partition
-SCAN_LEVEL_top := --module feltre_sgc --level-dir $(BUILD)/feltre_sgc --partition-dir $(BUILD)/sgc_partition \
+SCAN_LEVEL_partition := --module sgc_partition --level-dir $(SIM_PART_DIR)
+SCAN_LEVEL_top := --module feltre_sgc --level-dir $(BUILD)/feltre_sgc --partition-dir $(SIM_PART_DIR) \
   $(addprefix --lef ,$(SCAN_TOP_LEFS) $(SRAM_LEF))
 
 scan-cases:
-	$(PYTHON) scripts/scan_shift.py netlist --level-dir $(BUILD)/sgc_partition $(addprefix --lef ,$(SCAN_PART_LEFS)) \
+	$(PYTHON) scripts/scan_shift.py netlist --level-dir $(SIM_PART_DIR) $(addprefix --lef ,$(SCAN_PART_LEFS)) \
 	  --out $(SCAN_CASES_OUT)/partition
 	$(PYTHON) scripts/scan_shift.py netlist --level-dir $(BUILD)/feltre_sgc $(addprefix --lef ,$(SCAN_TOP_LEFS)) \
 	  --out $(SCAN_CASES_OUT)/top
 	$(PYTHON) $(SCAN_CASES)/make_scan_cases.py --out $(SCAN_CASES_OUT) \
-	  --partition-netlist $(SCAN_CASES_OUT)/partition/netlist.v --partition-chains $(BUILD)/sgc_partition/scan_chains.txt \
+	  --partition-netlist $(SCAN_CASES_OUT)/partition/netlist.v --partition-chains $(SIM_PART_DIR)/scan_chains.txt \
 	  --top-netlist $(SCAN_CASES_OUT)/top/netlist.v --top-chains $(BUILD)/feltre_sgc/scan_chains.txt
 	grep -v '^#' $(SCAN_CASES)/cases.txt | while read -r name level expected; do \
 	  folder=$(SCAN_CASES_OUT)/$$name; \
@@ -77,7 +80,7 @@ scan-cases:
 # netlist holds the partition's.
 XCHECK_PART_BENCH := tb/xcheck_partition_tb.sv
 XCHECK_TOP_BENCH := tb/xcheck_top_tb.sv
-XCHECK_PART_NETLIST := $(BUILD)/sgc_partition/1_synth.v
+XCHECK_PART_NETLIST := $(SIM_PART_DIR)/1_synth.v
 XCHECK_TOP_NETLIST := $(BUILD)/feltre_sgc/1_synth.v
 
 XCHECK_FILES_rtl_partition = $(call design_files,sgc_partition) $(XCHECK_PART_BENCH)
