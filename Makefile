@@ -59,6 +59,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/partition/partition.mk
 include $(wildcard flow/top.mk)
+include flow/eco.mk
 include flow/handoff.mk
 include flow/signoff.mk
 include flow/ci.mk

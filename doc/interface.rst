@@ -133,8 +133,9 @@ when ``req_dir`` is 0 and ``req_dport`` when it is 1.
 
 The range table has 16 entries. Entry ``i`` matches when it is valid, its
 protocol equals ``req_proto`` or its protocol wildcard is set, and the remote
-port lies in ``[port low, port high]``, both bounds included. The lowest
-matching entry gives the partition. When no entry matches, the default
+port lies in ``[port low, port high]``, both bounds included. Unlike a rule's
+protocol wildcard (see Rule match), an entry's wildcard leaves the port compare
+in place. The lowest matching entry gives the partition. When no entry matches, the default
 partition register gives it.
 
 .. list-table:: Range entry (write data bits)
@@ -248,9 +249,13 @@ and 1 are in leaf half 0 (bits 63:0 and 127:64), rules 2 and 3 in leaf half 1.
      - even parity over bits 62:0
 
 Rule ``r`` matches when it is valid, its direction bit for ``req_dir`` is set,
-its protocol equals ``req_proto`` or its wildcard is set, and the selected port
-lies in ``[port low, port high]``. Among matching rules the highest priority
-wins, and a tie goes to the lower rule number. Every rule of the word that
+and either its protocol wildcard is set or its protocol equals ``req_proto`` and
+the selected port lies in ``[port low, port high]``. A rule with the protocol
+wildcard set therefore matches whatever the request's ports are, and its port
+low, port high and port select fields are not compared. Release 1.0 compared
+the ports of a wildcard rule too, so that such a rule written with its port
+fields at zero matched only requests whose selected port was 0. Among matching
+rules the highest priority wins, and a tie goes to the lower rule number. Every rule of the word that
 exists (``r < RULES_PER_LEAF``) is parity-checked, valid or not. A failed rule
 gives a parity error.
 
