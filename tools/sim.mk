@@ -5,8 +5,9 @@ SIM_SEED := 1
 SIM_TIMEOUT_S := 900
 SIM_OUT := $(BUILD)/sim
 
-# The partition's build folder: 1.0's, or the ECO's for release 1.1.
+# The partition's build folder and the RTL folder: 1.0's, or the ECO's for release 1.1.
 SIM_PART_DIR := $(BUILD)/sgc_partition
+SIM_RTL := rtl
 
 # Four states from X. Netlists use the kit's cell models without their specify blocks. A run that
 # exceeds its time limit is killed and fails. $(call sim_run,FILE_LIST,TOP,FOLDER)
@@ -83,8 +84,8 @@ XCHECK_TOP_BENCH := tb/xcheck_top_tb.sv
 XCHECK_PART_NETLIST := $(SIM_PART_DIR)/1_synth.v
 XCHECK_TOP_NETLIST := $(BUILD)/feltre_sgc/1_synth.v
 
-XCHECK_FILES_rtl_partition = $(call design_files,sgc_partition) $(XCHECK_PART_BENCH)
-XCHECK_FILES_rtl_top = $(call design_files,feltre_sgc) $(XCHECK_TOP_BENCH)
+XCHECK_FILES_rtl_partition = $(patsubst rtl/%,$(SIM_RTL)/%,$(call design_files,sgc_partition)) $(XCHECK_PART_BENCH)
+XCHECK_FILES_rtl_top = $(patsubst rtl/%,$(SIM_RTL)/%,$(call design_files,feltre_sgc)) $(XCHECK_TOP_BENCH)
 XCHECK_FILES_synth_partition = $(XCHECK_PART_NETLIST) $(XCHECK_PART_BENCH)
 XCHECK_FILES_synth_top = $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST) $(XCHECK_TOP_BENCH)
 XCHECK_OUT := $(SIM_OUT)/xcheck
