@@ -61,6 +61,7 @@ include flow/partition/partition.mk
 include $(wildcard flow/top.mk)
 include flow/eco.mk
 include flow/handoff.mk
+include flow/handoff_sdc.mk
 include flow/signoff.mk
 include flow/ci.mk
 

@@ -8,6 +8,12 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := $(SETUP_CORNER) $(HOLD_CORNER)
 
+# Release 1.1: the ECO partition inside the 1.0 top.
+HANDOFF_PART_DIR := $(ECO_PART_DIR)
+HANDOFF_PART_VIEWS := $(ECO_VIEWS)
+HANDOFF_TOP_GDS := $(ECO_TOP_DIR)/6_final.gds
+HANDOFF_FLAT_DIR := $(ECO_FLAT_DIR)
+
 .PHONY: handoff handoff-cases
 
 handoff: $(HANDOFF)/contents.txt
@@ -22,16 +28,16 @@ HANDOFF_ENV = DESIGN=$(TOP) SDC_FILE=$(HANDOFF)/$(TOP).views.sdc IN_DB=$(TOP_DIR
 HANDOFF_VIEW_CORNERS := SS TT FF
 kit_lib = $(firstword $(call cell_libs,$(1)))
 
-$(HANDOFF)/$(TOP).lef: $(TOP_DIR)/6_final.odb $(PART_VIEWS)/$(PART).lef flow/common/views.tcl scripts/view_corners.py
+$(HANDOFF)/$(TOP).lef: $(TOP_DIR)/6_final.odb $(HANDOFF_PART_VIEWS)/$(PART).lef flow/common/views.tcl scripts/view_corners.py
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	sed '/set_driving_cell/d' $(TOP_SDC) > $(HANDOFF)/$(TOP).views.sdc
 	$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(call run_logged,$(HANDOFF_ENV) \
-	  LIB_FILES="$(call cell_libs,$(corner)) $(PART_VIEWS)/$(PART)_$(corner).lib" CORNER=$(corner) \
+	  LIB_FILES="$(call cell_libs,$(corner)) $(HANDOFF_PART_VIEWS)/$(PART)_$(corner).lib" CORNER=$(corner) \
 	  OUT_LIB=$(HANDOFF)/$(TOP)_$(corner).lib $(call router_run,flow/common/views.tcl),$(HANDOFF_WORK)/views_$(corner).log);)
-	$(call run_logged,$(HANDOFF_ENV) LIB_FILES="$(call cell_libs,SS) $(PART_VIEWS)/$(PART)_SS.lib" \
+	$(call run_logged,$(HANDOFF_ENV) LIB_FILES="$(call cell_libs,SS) $(HANDOFF_PART_VIEWS)/$(PART)_SS.lib" \
 	  OUT_LEF=$(HANDOFF)/$(TOP).lef.new $(call router_run,flow/common/views.tcl),$(HANDOFF_WORK)/views_lef.log)
-	$(foreach corner,$(HANDOFF_VIEW_CORNERS),cp $(PART_VIEWS)/$(PART)_$(corner).lib $(HANDOFF)/;)
-	cp $(PART_VIEWS)/$(PART).lef $(HANDOFF)/
+	$(foreach corner,$(HANDOFF_VIEW_CORNERS),cp $(HANDOFF_PART_VIEWS)/$(PART)_$(corner).lib $(HANDOFF)/;)
+	cp $(HANDOFF_PART_VIEWS)/$(PART).lef $(HANDOFF)/
 	$(foreach level,$(TOP) $(PART),$(PYTHON) scripts/view_corners.py $(foreach corner,$(HANDOFF_VIEW_CORNERS),\
 	  --view $(corner)=$(HANDOFF)/$(level)_$(corner).lib --kit $(corner)=$(call kit_lib,$(corner)));)
 	mv $(HANDOFF)/$(TOP).lef.new $@
@@ -46,14 +52,14 @@ HANDOFF_TABLES := $(foreach level,partition flat,$(foreach mode,$(HANDOFF_MODES)
 handoff_word = $(word $(1),$(subst _, ,$(2)))
 handoff_sdc = constraints/$(if $(filter flat,$(1)),$(TOP),$(PART)).$(2).sdc
 
-$(HANDOFF_TABLES): $(HANDOFF_WORK)/%.tsv: $(TOP_DIR)/6_final.odb $(PART_DIR)/6_final.odb scripts/partition_budgets.tcl \
+$(HANDOFF_TABLES): $(HANDOFF_WORK)/%.tsv: $(TOP_DIR)/6_final.odb $(HANDOFF_PART_DIR)/6_final.odb scripts/partition_budgets.tcl \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP).$(mode).sdc constraints/$(PART).$(mode).sdc)
 	@mkdir -p $(HANDOFF_WORK)
 	$(call run_logged,BUDGET_LEVEL=$(call handoff_word,1,$*) BUDGET_MODE=$(call handoff_word,2,$*) \
 	  BUDGET_CORNER=$(call handoff_word,3,$*) BUDGET_LIBS="$(LIBS_$(call handoff_word,3,$*))" \
 	  BUDGET_SDC=$(call handoff_sdc,$(call handoff_word,1,$*),$(call handoff_word,2,$*)) BUDGET_CLOCK=clk \
-	  BUDGET_MACROS='$(SRAM_MASTER)' BUDGET_SCAN_PINS='scan_en scan_in* scan_out*' PARTITION_DESIGN=$(PART) PARTITION_NETLIST=$(FLAT_PART_NETLIST) \
-	  PARTITION_SPEF=$(FLAT_PART_SPEF) TOP_DESIGN=$(TOP) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  BUDGET_MACROS='$(SRAM_MASTER)' BUDGET_SCAN_PINS='scan_en scan_in* scan_out*' PARTITION_DESIGN=$(PART) PARTITION_NETLIST=$(HANDOFF_PART_DIR)/6_final.v \
+	  PARTITION_SPEF=$(HANDOFF_PART_DIR)/6_final.spef TOP_DESIGN=$(TOP) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  PARTITIONS="$(FLAT_PARTITIONS)" BUDGET_OUT=$@ \
 	  $(if $(filter flat_func,$(call handoff_word,1,$*)_$(call handoff_word,2,$*)),CLOCK_OUT=$(HANDOFF_WORK)/clock_arrivals_$(call handoff_word,3,$*).tsv) \
 	  $(if $(filter flat_func_$(SETUP_CORNER),$*),SETTLE_PIN=scan_en SETTLE_OUT=$(HANDOFF_WORK)/scan_en_settle.txt) \
@@ -76,9 +82,9 @@ $(HANDOFF)/$(PART).budgets.tsv: $(HANDOFF_TABLES) scripts/partition_budgets.py
 
 # PIN ORDER
 # Positions from the routed layouts: the partition's own frame, each placed copy and the top's pins.
-$(HANDOFF)/pin_order.csv: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb scripts/pin_order.py
+$(HANDOFF)/pin_order.csv: $(HANDOFF_PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb scripts/pin_order.py
 	@mkdir -p $(HANDOFF)
-	$(PYTHON) scripts/pin_order.py --partition-def $(PART_DIR)/6_final.def --top-def $(TOP_DIR)/6_final.def \
+	$(PYTHON) scripts/pin_order.py --partition-def $(HANDOFF_PART_DIR)/6_final.def --top-def $(TOP_DIR)/6_final.def \
 	  --table $@ --report $(HANDOFF)/pin_order.txt
 
 # CLOCK REPORT
@@ -91,19 +97,20 @@ $(HANDOFF)/clock_report.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)
 	  --report $@ --handoff $(HANDOFF)/clock_handoff.tsv
 
 # LAYOUTS, NETLISTS, EXTRACTIONS AND CONSTRAINTS
-# The flat timing run must pass in both modes at both corners before anything is handed off.
-HANDOFF_FLAT := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).summary.txt)
+# The flat timing run must pass in both modes at both corners before anything is handed off. The
+# constraints are the stand-alone files, one per level, mode and corner, each checked on the layout.
+HANDOFF_FLAT := $(foreach run,$(FLAT_RUNS),$(HANDOFF_FLAT_DIR)/$(run).summary.txt)
 
-$(HANDOFF)/contents.txt: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.odb $(PART_DIR)/6_final.gds $(PART_DIR)/6_final.odb \
-  $(HANDOFF_FLAT) $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP).$(mode).sdc constraints/$(PART).$(mode).sdc) \
+$(HANDOFF)/contents.txt: $(HANDOFF_TOP_GDS) $(TOP_DIR)/6_final.odb $(HANDOFF_PART_DIR)/6_final.gds $(HANDOFF_PART_DIR)/6_final.odb \
+  $(HANDOFF_FLAT) $(SDC_PART_CHECKS) $(SDC_TOP_CHECKS) \
   $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(PART).budgets.tsv $(HANDOFF)/pin_order.csv $(HANDOFF)/clock_report.txt
 	@mkdir -p $(HANDOFF)
-	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/$(TOP).gds
-	cp $(PART_DIR)/6_final.gds $(HANDOFF)/$(PART).gds
-	$(foreach level,$(TOP) $(PART),$(foreach kind,odb def v spef,\
-	  cp $(BUILD)/$(level)/6_final.$(kind) $(HANDOFF)/$(level).$(kind);))
-	$(foreach level,$(TOP) $(PART),$(foreach mode,$(HANDOFF_MODES),cp constraints/$(level).$(mode).sdc $(HANDOFF)/;))
-	$(foreach run,$(FLAT_RUNS),cp $(FLAT_DIR)/$(run).summary.txt $(HANDOFF)/flat_timing_$(run).txt;)
+	cp $(HANDOFF_TOP_GDS) $(HANDOFF)/$(TOP).gds
+	cp $(HANDOFF_PART_DIR)/6_final.gds $(HANDOFF)/$(PART).gds
+	$(foreach kind,odb def v spef,cp $(TOP_DIR)/6_final.$(kind) $(HANDOFF)/$(TOP).$(kind);)
+	$(foreach kind,odb def v spef,cp $(HANDOFF_PART_DIR)/6_final.$(kind) $(HANDOFF)/$(PART).$(kind);)
+	cp $(SDC_PART_FILES) $(SDC_TOP_FILES) $(HANDOFF)/
+	$(foreach run,$(FLAT_RUNS),cp $(HANDOFF_FLAT_DIR)/$(run).summary.txt $(HANDOFF)/flat_timing_$(run).txt;)
 	cd $(HANDOFF) && ls -l --time-style=+ | awk 'NR > 1 && $$NF != "contents.txt" { print $$5, $$NF }' > contents.txt
 
 # HAND-OFF CASES

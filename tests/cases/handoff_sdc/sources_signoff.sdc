@@ -1,0 +1,7 @@
+# CLOCKS
+create_clock -name clk -period 888.8 [get_ports clk]
+
+# CORE CLOCK PORTS
+source /opt/signoff/sdc.tcl
+set_input_delay -clock clk -reference_pin [get_pins {rsp_valid$_DFF_P_/CLK}] -max 400 [get_ports req_valid]
+set_input_delay -clock clk -reference_pin [get_pins {rsp_valid$_DFF_P_/CLK}] -min 0 [get_ports req_valid]
