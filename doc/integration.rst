@@ -354,6 +354,54 @@ budget that a copy misses fails ``make handoff``.
      - +270.7
      - +9.8
 
+Spare cells
+-----------
+
+Neither layout carries spare cells, so any later logic change is a placement
+ECO: new cells go into free sites after the fill cells there are taken out,
+and only the nets that change are routed again. Release 1.1 was made that
+way (*Release 1.1, wildcard ports*).
+
+That change needed, in the partition, 17 cells: one inverter and, for each of
+the four rules, an AO22, an OR3, a NOR2 and an OR2. Four cells on the rule
+compare paths were also swapped to SLVT. A change of that kind touches one
+unit and adds a two-level term at a few register inputs. We therefore ask a
+next full build of the partition to carry 64 spare cells: eight of each kind
+that this change used or its complement, and eight tie cells. Half of each
+kind goes into each half of the core, so that a change of this size fits
+within either half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in release 1.1
+   * - INVx2
+     - 8
+     - direction select
+   * - NAND2x1, NOR2x1
+     - 8 each
+     - the wildcard term
+   * - AO22x1
+     - 8
+     - direction bit
+   * - OR3x1, AND3x1
+     - 8 each
+     - word, rule and wildcard valid
+   * - OR2x2 (SLVT)
+     - 8
+     - the OR at each compare register
+   * - TIEHIx1, TIELOx1
+     - 4 each
+     - constant inputs
+
+The spares are placed after global placement, spread evenly over the two
+halves of the core, with their inputs tied low, and set dont_touch. They take
+about 0.3% of the partition's cell area. No spare register is planned, since
+a spare flop would need a clock branch of its own; a change that needs a
+register stays a placement ECO with a new clock leaf.
+
 Estimates
 ---------
 
@@ -379,7 +427,8 @@ Hand-off
   partition's,
 - the netlists and extractions (SPEF) of both levels, the partition's serving
   each of its four copies,
-- the constraints of both modes for each level,
+- stand-alone constraints for each level, mode and corner
+  (``LEVEL.MODE.CORNER.sdc``),
 - the flat timing summaries of both modes at SS and FF,
 - the partition budgets, the pin order and the clock report, with the
   insertion at every partition port register and SRAM clock pin in each
@@ -389,10 +438,21 @@ Hand-off
 The Liberty views are written one corner per session, from constraints
 without a driving cell, which keeps the chip's clock buffer from being counted
 twice. Each view is checked to carry its corner's name and the kit's nominal
-voltage and temperature for that corner. The constraints source the sign-off
-command's procedure for the mean clock arrival (``/opt/signoff/sdc.tcl``), so a
-chip flow without it must replace ``at_mean_arrival`` with a reference
-register of its own. ``make handoff-cases`` runs each check of the hand-off on
-a small good case and a bad one, which must fail.
+voltage and temperature for that corner.
+
+The committed constraints take the reference of every port delay from a
+procedure of the sign-off command, which returns the register clock pin
+nearest the mean clock arrival of the loaded corner. The handed-off
+constraints have that pin written into every port delay instead
+(``-reference_pin``), so any timer reads them as they are. The pin differs
+between SS and FF at both levels, and taking one corner's pin at the other
+moved the top's setup slack at FF by 6.1 ps, so there is one file per
+corner. Each file is read in a plain timing session on the routed layout, and
+must give the flow's worst setup and hold slack in its mode and corner
+within 0.5 ps, and the committed file's port delays. The top's files name
+registers inside the partition copies, so they serve flat timing with the
+partition's netlist, not a top timed with the partition's Liberty views.
+``make handoff-cases`` and ``make handoff-sdc-cases`` run each check of the
+hand-off on a small good case and bad ones, which must fail.
 
 The README states whether the block is signed off.

@@ -180,7 +180,7 @@ ECO_TOP_LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(ECO_VIEWS)/$(PART).lef
 
 .PHONY: eco-top-gds eco-top-image eco-flat-timing eco-clock-report
 
-eco-top-gds: $(ECO_TOP_DIR)/6_final.gds
+eco-top-gds: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.def
 eco-top-image: $(ECO_TOP_DIR)/reports/layout.png
 eco-flat-timing: $(foreach run,$(FLAT_RUNS),$(ECO_FLAT_DIR)/$(run).summary.txt)
 eco-clock-report: $(ECO_FLAT_DIR)/clock_report.txt
@@ -190,6 +190,11 @@ $(ECO_TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(ECO_PART_DIR)/6_final.gds $
 	$(call run_logged,$(TOP_KLAYOUT) -rd design_def=$(TOP_DIR)/6_final.def -rd lyt=$(TOP_LYT) \
 	  -rd lefs="$(ECO_TOP_LEF_FILES)" -rd cell_gds="$(TOP_CELL_GDS)" -rd partition_gds=$(ECO_PART_DIR)/6_final.gds \
 	  -rd allow_empty='$(TOP_GDS_ALLOW_EMPTY)' -rd out=$@ -r flow/scripts/top_gds.py,$(ECO_TOP_DIR)/logs/6_final_gds.log)
+
+# The top's DEF of 1.1 is that of 1.0, as its [frozen] table in sign-off requires.
+$(ECO_TOP_DIR)/6_final.def: $(TOP_DIR)/6_final.odb
+	@mkdir -p $(ECO_TOP_DIR)
+	cp $(TOP_DIR)/6_final.def $@
 
 $(ECO_TOP_DIR)/reports/layout.png: $(ECO_TOP_DIR)/6_final.gds flow/scripts/top_image.py
 	@mkdir -p $(ECO_TOP_DIR)/reports

@@ -113,6 +113,10 @@ Sign-off's modes hold ``scan_en`` at 0 by case analysis and never see this allow
 written in the constraints, but no proof or bench assertion shows that ``scan_en`` changes only
 between shift and capture cycles at the tester's speed.
 
+This point was closed at 46b2c9d, where every timing stage of the flow began to load both modes as
+sign-off does, and the flag and both allowances left the constraints (*Scan enable, both modes in the
+flow*).
+
 Not checked
 -----------
 
