@@ -213,3 +213,18 @@ $(foreach run,$(FLAT_RUNS),$(ECO_FLAT_DIR)/$(run).summary.txt): $(ECO_FLAT_DIR)/
 $(ECO_FLAT_DIR)/clock_report.txt: $(ECO_FLAT_DIR)/func_$(SETUP_CORNER).summary.txt scripts/clock_report.py
 	$(PYTHON) scripts/clock_report.py $(ECO_FLAT_DIR)/clock_arrivals.tsv --def $(TOP_DIR)/6_final.def --report $@ \
 	  --handoff $(ECO_FLAT_DIR)/clock_handoff.tsv
+
+# TOP UNCHANGED
+# Sign-off's frozen check refuses a start equal to the final layout, and the top's layout of 1.1 is that
+# of 1.0. In its place, the top's DEF must equal the start, and the ECO partition's abstract must keep
+# the size and every pin of 1.0's, since the top's wiring meets those pins. A moved pin must fail.
+.PHONY: eco-top-unchanged eco-top-unchanged-cases
+eco-top-unchanged: $(ECO_TOP_DIR)/6_final.def $(ECO_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART).lef
+	cmp $(TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.def
+	@echo "PASS $(TOP): the DEF of 1.1 equals the start"
+	$(PYTHON) scripts/abstract_pins.py $(PART_VIEWS)/$(PART).lef $(ECO_VIEWS)/$(PART).lef --macro $(PART)
+
+eco-top-unchanged-cases:
+	$(PYTHON) scripts/abstract_pins.py tests/cases/eco/partition.lef tests/cases/eco/partition.lef --macro $(PART)
+	! $(PYTHON) scripts/abstract_pins.py tests/cases/eco/partition.lef tests/cases/eco/moved_pin.lef --macro $(PART) \
+	  && echo "moved_pin: failed as it must"

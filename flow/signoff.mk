@@ -7,8 +7,8 @@ SIGNOFF_JOBS := 8
 SIGNOFF_CASES := floorplan-cases hold-share-cases unit-sizes-cases reset-proof handoff-cases
 SIGNOFF_OWN_CHECKS := part-check top-check scan-shift xcheck unit-sizes part-channels scan-cases xcheck-cases \
   $(SIGNOFF_CASES)
-ECO_OWN_CHECKS := part-check top-check unit-sizes eco-part-checks eco-equiv eco-paths scan-cases xcheck-cases \
-  $(SIGNOFF_CASES) handoff-sdc-cases
+ECO_OWN_CHECKS := part-check top-check unit-sizes eco-part-checks eco-equiv eco-paths eco-top-unchanged scan-cases \
+  xcheck-cases $(SIGNOFF_CASES) handoff-sdc-cases eco-top-unchanged-cases
 
 # The simulations of 1.1 read the ECO partition's netlists and the patched RTL. The cases of the own checks
 # run on 1.0's, which they were made from.
