@@ -98,11 +98,12 @@ $(HANDOFF)/clock_report.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)
 
 # LAYOUTS, NETLISTS, EXTRACTIONS AND CONSTRAINTS
 # The flat timing run must pass in both modes at both corners before anything is handed off. The
-# constraints are the stand-alone files, one per level, mode and corner, each checked on the layout.
+# constraints are the stand-alone files, one per level, mode and corner, each checked on the layout
+# (flow/handoff_sdc.mk adds those checks to the prerequisites).
 HANDOFF_FLAT := $(foreach run,$(FLAT_RUNS),$(HANDOFF_FLAT_DIR)/$(run).summary.txt)
 
 $(HANDOFF)/contents.txt: $(HANDOFF_TOP_GDS) $(TOP_DIR)/6_final.odb $(HANDOFF_PART_DIR)/6_final.gds $(HANDOFF_PART_DIR)/6_final.odb \
-  $(HANDOFF_FLAT) $(SDC_PART_CHECKS) $(SDC_TOP_CHECKS) \
+  $(HANDOFF_FLAT) \
   $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(PART).budgets.tsv $(HANDOFF)/pin_order.csv $(HANDOFF)/clock_report.txt
 	@mkdir -p $(HANDOFF)
 	cp $(HANDOFF_TOP_GDS) $(HANDOFF)/$(TOP).gds

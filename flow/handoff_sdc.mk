@@ -33,6 +33,9 @@ SDC_FLAT_ENV := $(SDC_PART_ENV) TOP_DESIGN=$(TOP) TOP_NETLIST=$(SDC_TOP_DIR)/6_f
 handoff-sdc: $(SDC_PART_CHECKS) $(SDC_TOP_CHECKS)
 	@cat $^
 
+# The hand-off takes the stand-alone files once each has passed its check.
+$(HANDOFF)/contents.txt: $(SDC_PART_CHECKS) $(SDC_TOP_CHECKS)
+
 # GENERATION
 # One session a mode and corner: the partition alone, and the top flat with the partition's copies, as
 # the flow times them. Each session also keeps the worst slacks and the port delays under the committed
