@@ -23,14 +23,14 @@ handoff: $(HANDOFF)/contents.txt
 # The top's views come from its routed database and extraction, one session a corner, from the
 # functional constraints without their driving cells. Each Liberty view of both levels must carry its
 # corner's name and the nominal conditions of the kit's cells at that corner.
-HANDOFF_ENV = DESIGN=$(TOP) SDC_FILE=$(HANDOFF)/$(TOP).views.sdc IN_DB=$(TOP_DIR)/6_final.odb \
+HANDOFF_ENV = DESIGN=$(TOP) SDC_FILE=$(HANDOFF_WORK)/$(TOP).views.sdc IN_DB=$(TOP_DIR)/6_final.odb \
   SPEF_FILE=$(TOP_DIR)/6_final.spef CLOCK_TREE_BUILT=1
 HANDOFF_VIEW_CORNERS := SS TT FF
 kit_lib = $(firstword $(call cell_libs,$(1)))
 
 $(HANDOFF)/$(TOP).lef: $(TOP_DIR)/6_final.odb $(HANDOFF_PART_VIEWS)/$(PART).lef flow/common/views.tcl scripts/view_corners.py
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	sed '/set_driving_cell/d' $(TOP_SDC) > $(HANDOFF)/$(TOP).views.sdc
+	sed '/set_driving_cell/d' $(TOP_SDC) > $(HANDOFF_WORK)/$(TOP).views.sdc
 	$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(call run_logged,$(HANDOFF_ENV) \
 	  LIB_FILES="$(call cell_libs,$(corner)) $(HANDOFF_PART_VIEWS)/$(PART)_$(corner).lib" CORNER=$(corner) \
 	  OUT_LIB=$(HANDOFF)/$(TOP)_$(corner).lib $(call router_run,flow/common/views.tcl),$(HANDOFF_WORK)/views_$(corner).log);)
