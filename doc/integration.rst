@@ -9,8 +9,8 @@ level's pins, supplies and keep-out. Port behaviour is specified in
 *Feltre-SGC interface*, and the floorplan and clock budgets in *Feltre-SGC
 plan*.
 
-The figures here come from the hand-off of commit b2693b2, the layout of
-release 1.0. Figures marked *estimate* rest on the kit's SRAM model, which has
+The figures here come from the hand-off of commit 862af52, the layout of
+release 1.1, whose top is that of release 1.0. Figures marked *estimate* rest on the kit's SRAM model, which has
 a typical view only.
 
 Outline and pins
@@ -303,7 +303,7 @@ in a timing session of the partition alone, at SS for the maximum and at FF
 for the minimum. The constraints hang each delay on the register whose clock
 arrival is nearest the mean, and the timer takes that register's late arrival
 for a maximum and its early arrival for a minimum. Referred to the mean, an
-input's budget is therefore 18.3 ps larger at SS and its minimum 9.9 ps below
+input's budget is therefore 18.4 ps larger at SS and its minimum 10.4 ps below
 the mean at FF, and the
 output budgets move the other way.
 
@@ -334,25 +334,25 @@ budget that a copy misses fails ``make handoff``.
      - ``shift`` setup
      - ``shift`` hold
    * - ``u_part0``
-     - +40.0
-     - +5.7
-     - +699.1
-     - +5.7
+     - +39.8
+     - +5.2
+     - +699.3
+     - +5.2
    * - ``u_part1``
-     - +75.5
-     - +6.2
-     - +697.8
-     - +6.2
+     - +75.3
+     - +5.7
+     - +698.0
+     - +5.7
    * - ``u_part2``
-     - +147.7
-     - +12.0
-     - +277.3
-     - +12.0
+     - +147.9
+     - +11.5
+     - +277.5
+     - +11.5
    * - ``u_part3``
-     - +98.8
-     - +9.8
-     - +270.7
-     - +9.8
+     - +98.6
+     - +9.3
+     - +270.9
+     - +9.3
 
 Spare cells
 -----------

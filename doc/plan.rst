@@ -895,6 +895,12 @@ The one survivor removes the reset of ``u_level1.hit_decode``. It shows only
 after a one-cycle reset at the partition's own pin, which the top never
 sends.
 
+Release 1.1 runs the bench of 1.0 with its changes applied as patches
+(``eco/wildcard_ports``), and adds a twelfth run, wildcard_ports, for
+protocol-wildcard rules. On the patched RTL all twelve runs pass at both
+levels, lines and branches stay covered in full, and the mutant figures are
+those of the table above, with the same survivor.
+
 Beside the sign-off command, our own scripts run the scan shift simulation,
 the four-state reset check at both levels, flat timing with the flat clock
 report, and the floorplan and scan target check.

@@ -1,5 +1,107 @@
-Feltre-SGC 1.0 release notes
-============================
+Feltre-SGC release notes
+========================
+
+Release 1.1
+-----------
+
+Release 1.1 changes one behaviour of the partition ``sgc_partition``, in all four placed copies: a rule
+whose protocol wildcard is set matches whatever the request's ports are, and its port low, port high and
+port select fields are not compared (*Feltre-SGC interface*, section Rule match). In release 1.0 such a
+rule, written with its port fields at zero, matched only requests whose selected port was 0. Valid,
+direction, priority and tie-break, parity, the response table and the latency of 37 cycles are those
+of 1.0, and the dispatcher's range table still compares the port range. Release 1.1 is built from
+commit 862af52.
+
+What was rebuilt
+~~~~~~~~~~~~~~~~
+
+The change was made as an ECO on the routed 1.0 partition, which make rebuilds from the 1.0 scripts.
+The RTL, bench, model, cases, constraints and layout scripts of 1.0 are unchanged, and
+``make signoff-1.0`` still signs 1.0 off. The changes to the RTL, bench, model and cases are patches in
+``eco/wildcard_ports/``, which make applies to a copy in the build folder.
+
+- The partition's layout gained 17 cells beside the rule compare registers, in sites freed of fill.
+  No placed cell moved or was removed, and the clock tree, pins and outline are those of 1.0. Four
+  cells on the rule compare paths were swapped to SLVT in their places, and 43 nets were routed
+  again. The partition's GDS, abstract, Liberty views and extraction were made again from the ECO's
+  database.
+- The top's netlist, placement, clock tree, pins and wiring are those of 1.0. Its GDS takes the ECO
+  partition's GDS at each copy, and its Liberty views, the flat timing, the clock report and the
+  partition budgets were made again with the ECO partition.
+- The testbench has a twelfth run, wildcard_ports. Five 1.0 case programs have changed expectations,
+  each listed with its reason in ``eco/wildcard_ports/cases.patch``.
+- The handed-off constraints stand alone: every port delay names its reference pin, in one file for
+  each level, mode and corner (``LEVEL.MODE.CORNER.sdc``), in place of 1.0's copies of the committed
+  constraints, which call a procedure of the sign-off command.
+
+Verdicts
+~~~~~~~~
+
+The release run, ``make signoff`` in a clean clone of 862af52 beside the locked folder and with an
+empty build folder, took 7,100 s (118 minutes, beside the partition's --release run for its last part). It rebuilt 1.0 from synthesis to GDS, made the ECO on it and
+signed off both ECO configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Static IR drop
+   * - ``sgc_partition_wildcard_ports``
+     - SIGNOFF PASS, 29 checks
+     - +38.1
+     - +9.7
+     - 0.48%
+   * - ``feltre_sgc_wildcard_ports``
+     - SIGNOFF OPEN, 29 checks passed, frozen open as a fault of the tool
+     - +97.9
+     - +11.4
+     - 1.09%
+   * - flat, both levels
+     - met in both modes at SS and FF
+     - +43.9 (func), +669.6 (shift)
+     - +9.7 at FF in both modes
+     - 1.57% together
+
+The partition's frozen check measured 17 cells added, 0 removed, 0 moved and 4 resized, with 43 nets
+routed again, against its own targets of at most 100 added and none moved or removed. The top's frozen
+check stops on a start equal to its final layout, which is the point of release 1.1 at the top. That
+item stands in ``signoff/pending`` with the reason, and ``make eco-top-unchanged`` stands in for it.
+
+Every own check passed: the floorplan and scan checks, the scan shift simulation of all 17 chains on the
+ECO partition's netlist, the four-state reset check on the patched RTL and netlists, the proof of the
+routed ECO netlist against the patched RTL, the rule compare path report, the top-unchanged check, every
+failing case of the own checks, the reset-length proof and the hand-off, with its budget check (worst
++39.8 ps setup and +5.2 ps hold) and the check of the stand-alone constraints (within 0.05 ps of the
+flow's worst slacks). The flat clock insertion is 310.2 ps and the skew 42.0 ps at SS, as in 1.0. Details
+are in *Release 1.1, wildcard ports* among the run records.
+
+``signoff run --release`` then ran on both ECO configurations of the same build, partition first. It
+gave SIGNOFF PASS on ``sgc_partition_wildcard_ports`` (30 checks, its figures within the bounds of
+``runs/signoff.csv``) and SIGNOFF FAIL on ``feltre_sgc_wildcard_ports`` (30 checks passed, frozen failed),
+because the release bars allow nothing open. Release 1.1's partition is signed off at the release bars;
+its top is not, while the frozen item stands.
+
+Known to be open
+~~~~~~~~~~~~~~~~
+
+- The top's frozen check is open as a fault of the tool, as above, so the top is not signed off at the
+  release bars.
+- The one partition mutant survivor of 1.0, the reset of ``u_level1.hit_decode``, survives on the
+  patched RTL too (*Mutants*).
+- The rtl check proves 13,858 of 13,967 partition compare points, and the other 109 rest on random
+  cycles, all in ``u_level1``'s child counters, which the ECO does not touch.
+- DRC runs on a sample of windows, as the sign-off command draws them.
+- Figures that involve the SRAMs rest on a typical-only model and are estimates.
+- The handed-off constraints of the top name registers inside the partition copies, so they serve flat
+  timing, not a top timed with the partition's Liberty views.
+- ``make signoff-1.0`` was not run on this build. The 1.0 layouts that it signs off are the ECO's start,
+  rebuilt by the release run from the 1.0 scripts, with the figures of 1.0.
+
+Release 1.0
+-----------
 
 Feltre-SGC 1.0 is the security-group classifier block ``feltre_sgc`` in ASAP7 at 1.125 GHz: a top level
 with its dispatcher, merge, write ring node and clock distribution, and four placed copies of the
@@ -7,7 +109,7 @@ hardened partition ``sgc_partition``, each with nine 256 x 128 SRAMs. It is buil
 b2693b2.
 
 Contents
---------
+~~~~~~~~
 
 - RTL of both levels (``rtl/``), the self-checking testbench with eleven runs (``tb/``) and the Python
   reference model (``model/``).
@@ -61,7 +163,7 @@ The hand-off is built by ``make handoff`` into ``build/handoff/`` and is not com
      - ``scripts/flat_timing.tcl``
 
 Verdicts
---------
+~~~~~~~~
 
 The release run, ``make signoff`` in a clean clone of b2693b2 with an empty build folder, took 4,820 s
 and gave:
@@ -102,7 +204,7 @@ clock pins. Details are in *Release 1.0* among the run records.
 is signed off at the release bars.
 
 Known to be open
-----------------
+~~~~~~~~~~~~~~~~
 
 - One partition mutant survives, the reset of ``u_level1.hit_decode``, which only a one-cycle reset at
   the partition's pin could expose. The top never sends one (*Mutants*).

@@ -160,3 +160,13 @@ has not run.
      - 0
      - 0 on the sampled windows
      - 2,723.2 (partition), 1,516.3 (top)
+   * - :doc:`release-1.1`
+     - 862af52, ECO on the rebuilt 1.0 layouts
+     - both levels, flat
+     - placement ECO of the routed partition, GDS, whole sign-off of both ECO configurations, hand-off
+     - +38.1 (partition), +97.9 (top), +43.9 flat
+     - 0
+     - +9.7 (partition), +11.4 (top), +9.7 flat (FF)
+     - 0
+     - 0 on the sampled windows
+     - 2,724.8 (partition), 1,516.3 (top)

@@ -136,6 +136,34 @@ of the partition's reset register. The runs are written to ``build/formal``, and
 The target fails when a proof does not pass, when the bad case does not fail with a counterexample,
 when sby or Yices is missing, or when a run takes more than 120 s.
 
+Release 1.1
+-----------
+
+The ECO configurations draw their mutants from the patched RTL. A first draw for the partition left
+one more survivor, ``priority_compare[16]`` of ``sgc_rule_match`` held at 0: the 1.0 program counts
+no longer caught it once its wildcard rules matched every port, and the first ties of the new run
+wildcard_ports were partly random. That run now sets ties at priorities 255 and 0 in every pair of rule
+slots and in both orders, and catches it. With the run in place, the release run of 1.1 at 862af52 gives
+the figures of 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - All
+     - Control
+   * - ``feltre_sgc_wildcard_ports``
+     - 30 of 30 (1 proved equivalent, 1 set aside)
+     - 20 of 20
+   * - ``sgc_partition_wildcard_ports``
+     - 30 of 30
+     - 19 of 20, the survivor of 1.0
+
+No mutant of the default draw fell on the new term of the rule match at either level. Faults planted
+by hand in a copy of ``sgc_rule_match`` (each part of the rule match broken in each rule slot, and each
+priority bit held at 0 and at 1, 104 in all) were each caught by wildcard_ports alone. That is a
+check of our own, and the copy was not kept.
+
 Not checked
 -----------
 

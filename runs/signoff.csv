@@ -14,6 +14,21 @@ feltre_sgc,setup_slack_ns,0.097876
 feltre_sgc,synth_cells,6081
 feltre_sgc,timed_endpoints,13481
 feltre_sgc,wire_length_um,129637
+feltre_sgc_wildcard_ports,bench_latency_cycles,37
+feltre_sgc_wildcard_ports,bench_stall_cycles,0
+feltre_sgc_wildcard_ports,cell_area_um2,1516.35
+feltre_sgc_wildcard_ports,core_area_um2,16993
+feltre_sgc_wildcard_ports,die_area_um2,152668
+feltre_sgc_wildcard_ports,excepted_endpoints,735
+feltre_sgc_wildcard_ports,exceptions,17
+feltre_sgc_wildcard_ports,hold_slack_ns,0.011426
+feltre_sgc_wildcard_ports,max_delays_ns,15.8888
+feltre_sgc_wildcard_ports,period_ns,0.8888
+feltre_sgc_wildcard_ports,power_mw,256.325
+feltre_sgc_wildcard_ports,setup_slack_ns,0.097876
+feltre_sgc_wildcard_ports,synth_cells,6081
+feltre_sgc_wildcard_ports,timed_endpoints,13481
+feltre_sgc_wildcard_ports,wire_length_um,129637
 sgc_partition,bench_latency_cycles,37
 sgc_partition,bench_stall_cycles,0
 sgc_partition,cell_area_um2,2723.16
@@ -28,3 +43,17 @@ sgc_partition,setup_slack_ns,0.037564
 sgc_partition,synth_cells,13508
 sgc_partition,timed_endpoints,19614
 sgc_partition,wire_length_um,177256
+sgc_partition_wildcard_ports,bench_latency_cycles,37
+sgc_partition_wildcard_ports,bench_stall_cycles,0
+sgc_partition_wildcard_ports,cell_area_um2,2724.78
+sgc_partition_wildcard_ports,core_area_um2,28982
+sgc_partition_wildcard_ports,die_area_um2,29726.4
+sgc_partition_wildcard_ports,excepted_endpoints,0
+sgc_partition_wildcard_ports,exceptions,2
+sgc_partition_wildcard_ports,hold_slack_ns,0.009704
+sgc_partition_wildcard_ports,period_ns,0.8888
+sgc_partition_wildcard_ports,power_mw,62.9051
+sgc_partition_wildcard_ports,setup_slack_ns,0.038108
+sgc_partition_wildcard_ports,synth_cells,13548
+sgc_partition_wildcard_ports,timed_endpoints,19614
+sgc_partition_wildcard_ports,wire_length_um,177584
