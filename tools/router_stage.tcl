@@ -10,6 +10,7 @@ set stage_checks {
     route_detail.tcl {placement clocked timed power_grid routed route_violations}
     finish.tcl {placement clocked timed power_grid routed route_violations}
     layout_eco.tcl {placement clocked timed power_grid routed route_violations}
+    top_eco.tcl {placement clocked timed power_grid routed route_violations}
     views.tcl {}
 }
 
@@ -41,7 +42,7 @@ if {[info exists ::env(CORNERS)]} {
 
 # The technology LEF gives M5 and Pad density limits, which no step of the router holds (DRT-9890). The
 # kit's KLayout deck has no density rule either.
-if {[file tail $::env(STAGE_SCRIPT)] in {route_detail.tcl finish.tcl layout_eco.tcl}} {
+if {[file tail $::env(STAGE_SCRIPT)] in {route_detail.tcl finish.tcl layout_eco.tcl top_eco.tcl}} {
     lappend allowed DRT-9890
 }
 
