@@ -172,32 +172,54 @@ $(ECO_DIR)/equiv.passed: $(ECO_STAMPS)/equiv
 eco-equiv: $(ECO_DIR)/equiv.passed
 
 # TOP WITH THE ECO PARTITION
-# The top's layout is that of 1.0. Its GDS takes the ECO partition's GDS at each placed copy, and the
-# flat timing, the clock report and the hand-off read the ECO partition's netlist and extraction.
+# The top's layout is that of 1.0. Its database of 1.1 is the routed 1.0 database with the ECO
+# partition's abstract and timing views read in. Its GDS takes the ECO partition's GDS at each placed
+# copy, and the flat timing, the clock report and the hand-off read the ECO partition's netlist and
+# extraction.
 ECO_TOP_DIR := $(ECO_DIR)/$(TOP)
+ECO_TOP_REPORTS := $(ECO_TOP_DIR)/reports
 ECO_FLAT_DIR := $(ECO_DIR)/flat
 ECO_TOP_LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(ECO_VIEWS)/$(PART).lef
+ECO_TOP_LIB_FILES := $(call cell_libs,$(SETUP_CORNER)) $(ECO_VIEWS)/$(PART)_$(SETUP_CORNER).lib
+ECO_TOP_LIB_FILES_FF := $(call cell_libs,$(HOLD_CORNER)) $(ECO_VIEWS)/$(PART)_$(HOLD_CORNER).lib
 
-.PHONY: eco-top-gds eco-top-image eco-flat-timing eco-clock-report
+.PHONY: eco-top eco-top-gds eco-top-image eco-flat-timing eco-clock-report
 
+eco-top: $(ECO_TOP_DIR)/6_final.odb
 eco-top-gds: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.def
-eco-top-image: $(ECO_TOP_DIR)/reports/layout.png
+eco-top-image: $(ECO_TOP_REPORTS)/layout.png
 eco-flat-timing: $(foreach run,$(FLAT_RUNS),$(ECO_FLAT_DIR)/$(run).summary.txt)
 eco-clock-report: $(ECO_FLAT_DIR)/clock_report.txt
 
-$(ECO_TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(ECO_PART_DIR)/6_final.gds $(ECO_VIEWS)/$(PART).lef flow/scripts/top_gds.py
+$(ECO_TOP_DIR)/%: THREADS := 4
+
+$(ECO_STAMPS)/top: $(TOP_DIR)/6_final.odb $(ECO_VIEWS)/$(PART).lef FORCE
+	@$(STAMP) $@ $(TOP_DIR)/6_final.odb $(ECO_VIEWS)/$(PART).lef $(ECO_VIEWS)/$(PART)_$(SETUP_CORNER).lib \
+	  $(ECO_VIEWS)/$(PART)_$(HOLD_CORNER).lib $(TOP_SDC) $(TOP_COMMON) flow/top/settings.tcl flow/top/reports.tcl \
+	  eco/$(ECO)/top_eco.tcl --text "$(TOOL_VERSIONS)" --text "$(ECO_TOP_LIB_FILES) $(ECO_TOP_LIB_FILES_FF)" \
+	  $(addprefix --setting ,DONT_USE_CELLS SETUP_CORNER HOLD_CORNER)
+
+$(ECO_TOP_DIR)/6_final.odb: $(ECO_STAMPS)/top
+	@mkdir -p $(ECO_TOP_DIR)/logs $(ECO_TOP_REPORTS) $(ECO_TOP_DIR)/scratch
+	$(call run_logged,DESIGN=$(TOP) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=constraints/$(TOP).shift.sdc \
+	  CORNERS="$(SETUP_CORNER) $(HOLD_CORNER)" LIB_FILES_$(SETUP_CORNER)="$(ECO_TOP_LIB_FILES)" \
+	  LIB_FILES_$(HOLD_CORNER)="$(ECO_TOP_LIB_FILES_FF)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
+	  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_TREE_BUILT=1 SCRATCH=$(ECO_TOP_DIR)/scratch REPORTS=$(ECO_TOP_REPORTS) \
+	  IN_DB=$(TOP_DIR)/6_final.odb PARTITION_LEF=$(ECO_VIEWS)/$(PART).lef OUT_DB=$@ OUT_DEF=$(ECO_TOP_DIR)/6_final.def \
+	  OUT_NETLIST=$(ECO_TOP_DIR)/6_final.v OUT_SPEF=$(ECO_TOP_DIR)/6_final.spef \
+	  $(call router_run,eco/$(ECO)/top_eco.tcl),$(ECO_TOP_DIR)/logs/6_final.log)
+
+$(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.v $(ECO_TOP_DIR)/6_final.spef: $(ECO_TOP_DIR)/6_final.odb
+	@test -f $@
+
+$(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/6_final.odb $(ECO_PART_DIR)/6_final.gds $(ECO_VIEWS)/$(PART).lef flow/scripts/top_gds.py
 	@mkdir -p $(ECO_TOP_DIR)/logs
-	$(call run_logged,$(TOP_KLAYOUT) -rd design_def=$(TOP_DIR)/6_final.def -rd lyt=$(TOP_LYT) \
+	$(call run_logged,$(TOP_KLAYOUT) -rd design_def=$(ECO_TOP_DIR)/6_final.def -rd lyt=$(TOP_LYT) \
 	  -rd lefs="$(ECO_TOP_LEF_FILES)" -rd cell_gds="$(TOP_CELL_GDS)" -rd partition_gds=$(ECO_PART_DIR)/6_final.gds \
 	  -rd allow_empty='$(TOP_GDS_ALLOW_EMPTY)' -rd out=$@ -r flow/scripts/top_gds.py,$(ECO_TOP_DIR)/logs/6_final_gds.log)
 
-# The top's DEF of 1.1 is that of 1.0, as its [frozen] table in sign-off requires.
-$(ECO_TOP_DIR)/6_final.def: $(TOP_DIR)/6_final.odb
-	@mkdir -p $(ECO_TOP_DIR)
-	cp $(TOP_DIR)/6_final.def $@
-
-$(ECO_TOP_DIR)/reports/layout.png: $(ECO_TOP_DIR)/6_final.gds flow/scripts/top_image.py
-	@mkdir -p $(ECO_TOP_DIR)/reports
+$(ECO_TOP_REPORTS)/layout.png: $(ECO_TOP_DIR)/6_final.gds flow/scripts/top_image.py
+	@mkdir -p $(ECO_TOP_REPORTS)
 	$(call run_logged,$(TOP_KLAYOUT) -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ \
 	  -r flow/scripts/top_image.py,$(ECO_TOP_DIR)/logs/layout_image.log)
 
@@ -215,9 +237,10 @@ $(ECO_FLAT_DIR)/clock_report.txt: $(ECO_FLAT_DIR)/func_$(SETUP_CORNER).summary.t
 	  --handoff $(ECO_FLAT_DIR)/clock_handoff.tsv
 
 # TOP UNCHANGED
-# Sign-off's frozen check refuses a start equal to the final layout, and the top's layout of 1.1 is that
-# of 1.0. In its place, the top's DEF must equal the start, and the ECO partition's abstract must keep
-# the size and every pin of 1.0's, since the top's wiring meets those pins. A moved pin must fail.
+# Sign-off's frozen check can't read the router's database as its start, and refuses a DEF start that
+# equals the final layout, as the top's DEF of 1.1 does. In its place, the top's DEF must equal the
+# start, and the ECO partition's abstract must keep the size and every pin of 1.0's, since the top's
+# wiring meets those pins. A moved pin must fail.
 .PHONY: eco-top-unchanged eco-top-unchanged-cases
 eco-top-unchanged: $(ECO_TOP_DIR)/6_final.def $(ECO_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART).lef
 	cmp $(TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.def

@@ -8,7 +8,8 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := $(SETUP_CORNER) $(HOLD_CORNER)
 
-# Release 1.1: the ECO partition inside the 1.0 top.
+# Release 1.1: the ECO partition inside the top's database of 1.1.
+HANDOFF_TOP_DIR := $(ECO_TOP_DIR)
 HANDOFF_PART_DIR := $(ECO_PART_DIR)
 HANDOFF_PART_VIEWS := $(ECO_VIEWS)
 HANDOFF_TOP_GDS := $(ECO_TOP_DIR)/6_final.gds
@@ -102,13 +103,13 @@ $(HANDOFF)/clock_report.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)
 # (flow/handoff_sdc.mk adds those checks to the prerequisites).
 HANDOFF_FLAT := $(foreach run,$(FLAT_RUNS),$(HANDOFF_FLAT_DIR)/$(run).summary.txt)
 
-$(HANDOFF)/contents.txt: $(HANDOFF_TOP_GDS) $(TOP_DIR)/6_final.odb $(HANDOFF_PART_DIR)/6_final.gds $(HANDOFF_PART_DIR)/6_final.odb \
+$(HANDOFF)/contents.txt: $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_PART_DIR)/6_final.gds $(HANDOFF_PART_DIR)/6_final.odb \
   $(HANDOFF_FLAT) \
   $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(PART).budgets.tsv $(HANDOFF)/pin_order.csv $(HANDOFF)/clock_report.txt
 	@mkdir -p $(HANDOFF)
 	cp $(HANDOFF_TOP_GDS) $(HANDOFF)/$(TOP).gds
 	cp $(HANDOFF_PART_DIR)/6_final.gds $(HANDOFF)/$(PART).gds
-	$(foreach kind,odb def v spef,cp $(TOP_DIR)/6_final.$(kind) $(HANDOFF)/$(TOP).$(kind);)
+	$(foreach kind,odb def v spef,cp $(HANDOFF_TOP_DIR)/6_final.$(kind) $(HANDOFF)/$(TOP).$(kind);)
 	$(foreach kind,odb def v spef,cp $(HANDOFF_PART_DIR)/6_final.$(kind) $(HANDOFF)/$(PART).$(kind);)
 	cp $(SDC_PART_FILES) $(SDC_TOP_FILES) $(HANDOFF)/
 	$(foreach run,$(FLAT_RUNS),cp $(HANDOFF_FLAT_DIR)/$(run).summary.txt $(HANDOFF)/flat_timing_$(run).txt;)

@@ -56,10 +56,11 @@ from = ["u_write_cdc.hold_target", "u_write_cdc.hold_partition", "u_write_cdc.ho
 reason = "the write held in ring-domain registers while the request is high, copied into the staging register only after the synchronized request"
 
 # ECO
-# The top's layout is that of 1.0. Only the partition inside it changes, through its GDS, abstract,
-# timing views and sign-off report.
+# The top's database of 1.1 is the routed 1.0 database with the ECO partition's abstract and timing
+# views read in, so its layout is that of 1.0. Only the partition inside it changes, through its GDS,
+# abstract, timing views and sign-off report.
 [frozen]
-start = "build/feltre_sgc/6_final.def"
+start = "build/feltre_sgc/6_final.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.1 changes only the partition; the top's netlist, placement, clock tree, pins and wiring are those of 1.0"
