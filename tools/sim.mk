@@ -3,10 +3,10 @@ SIM := poppy
 SIM_THREADS := 2
 SIM_SEED := 1
 SIM_TIMEOUT_S := 900
-SIM_OUT := $(BUILD)/sim
+SIM_OUT := $(GRADE_BUILD)/sim
 
-# The partition's build folder and the RTL folder: 1.0's, or the ECO's for release 1.1.
-SIM_PART_DIR := $(BUILD)/sgc_partition
+# The partition's build folder and the RTL folder: 1.0's, the ECO's for release 1.1, or the grade's.
+SIM_PART_DIR := $(GRADE_BUILD)/sgc_partition
 SIM_RTL := rtl
 
 # Four states from X. Netlists use the kit's cell models without their specify blocks. A run that
@@ -44,7 +44,7 @@ scan-shift-part:
 	  $(addprefix --lef ,$(SCAN_PART_LEFS)))
 
 scan-shift-top:
-	$(call scan_shift_run,$(SIM_OUT)/scan/top,--module feltre_sgc --level-dir $(BUILD)/feltre_sgc \
+	$(call scan_shift_run,$(SIM_OUT)/scan/top,--module feltre_sgc --level-dir $(GRADE_BUILD)/feltre_sgc \
 	  --partition-dir $(SIM_PART_DIR) $(addprefix --lef ,$(SCAN_TOP_LEFS) $(SRAM_LEF)))
 
 # Cases made from each level's latest netlist: each bad one must fail on its own chains, and the good
@@ -52,17 +52,17 @@ scan-shift-top:
 SCAN_CASES := tests/cases/scan
 SCAN_CASES_OUT := $(SIM_OUT)/cases/scan
 SCAN_LEVEL_partition := --module sgc_partition --level-dir $(SIM_PART_DIR)
-SCAN_LEVEL_top := --module feltre_sgc --level-dir $(BUILD)/feltre_sgc --partition-dir $(SIM_PART_DIR) \
+SCAN_LEVEL_top := --module feltre_sgc --level-dir $(GRADE_BUILD)/feltre_sgc --partition-dir $(SIM_PART_DIR) \
   $(addprefix --lef ,$(SCAN_TOP_LEFS) $(SRAM_LEF))
 
 scan-cases:
 	$(PYTHON) scripts/scan_shift.py netlist --level-dir $(SIM_PART_DIR) $(addprefix --lef ,$(SCAN_PART_LEFS)) \
 	  --out $(SCAN_CASES_OUT)/partition
-	$(PYTHON) scripts/scan_shift.py netlist --level-dir $(BUILD)/feltre_sgc $(addprefix --lef ,$(SCAN_TOP_LEFS)) \
+	$(PYTHON) scripts/scan_shift.py netlist --level-dir $(GRADE_BUILD)/feltre_sgc $(addprefix --lef ,$(SCAN_TOP_LEFS)) \
 	  --out $(SCAN_CASES_OUT)/top
 	$(PYTHON) $(SCAN_CASES)/make_scan_cases.py --out $(SCAN_CASES_OUT) \
 	  --partition-netlist $(SCAN_CASES_OUT)/partition/netlist.v --partition-chains $(SIM_PART_DIR)/scan_chains.txt \
-	  --top-netlist $(SCAN_CASES_OUT)/top/netlist.v --top-chains $(BUILD)/feltre_sgc/scan_chains.txt
+	  --top-netlist $(SCAN_CASES_OUT)/top/netlist.v --top-chains $(GRADE_BUILD)/feltre_sgc/scan_chains.txt
 	grep -v '^#' $(SCAN_CASES)/cases.txt | while read -r name level expected; do \
 	  folder=$(SCAN_CASES_OUT)/$$name; \
 	  [ $$level = top ] && arguments="$(SCAN_LEVEL_top)" || arguments="$(SCAN_LEVEL_partition)"; \
@@ -82,7 +82,7 @@ scan-cases:
 XCHECK_PART_BENCH := tb/xcheck_partition_tb.sv
 XCHECK_TOP_BENCH := tb/xcheck_top_tb.sv
 XCHECK_PART_NETLIST := $(SIM_PART_DIR)/1_synth.v
-XCHECK_TOP_NETLIST := $(BUILD)/feltre_sgc/1_synth.v
+XCHECK_TOP_NETLIST := $(GRADE_BUILD)/feltre_sgc/1_synth.v
 
 XCHECK_FILES_rtl_partition = $(patsubst rtl/%,$(SIM_RTL)/%,$(call design_files,sgc_partition)) $(XCHECK_PART_BENCH)
 XCHECK_FILES_rtl_top = $(patsubst rtl/%,$(SIM_RTL)/%,$(call design_files,feltre_sgc)) $(XCHECK_TOP_BENCH)
