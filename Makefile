@@ -14,6 +14,14 @@ BUILD := build
 STAMP := $(PYTHON) flow/scripts/stamp.py
 $(shell mkdir -p $(BUILD))
 
+# SPEED GRADE
+# GRADE=1250 builds the 1.25 GHz grade under build/1250, from its own design descriptions, constraints
+# and settings. Without it, make builds the 1.125 GHz grade of releases 1.0 and 1.1.
+GRADE :=
+GRADE_BUILD := $(BUILD)$(if $(GRADE),/$(GRADE))
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+$(shell mkdir -p $(GRADE_BUILD))
+
 # A tool's run with its output in a log, whose end is shown when it fails: $(call run_logged,COMMAND,LOG)
 run_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: $(2)"; exit 1; }
 
@@ -64,9 +72,11 @@ include flow/handoff.mk
 include flow/handoff_sdc.mk
 include flow/signoff.mk
 include flow/ci.mk
+include flow/grade.mk
 
 ci-flow: part-place-global part-equiv
 	@echo "ci-flow: sgc_partition placed, checked and proved equal to its RTL"
 
 FORCE:
 include flow/formal.mk
+include flow/drop_in.mk

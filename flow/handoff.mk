@@ -3,17 +3,25 @@
 # databases of both levels, the abstracts and timing views by corner, both levels' netlists and
 # extractions, the constraints of both modes for each level, the flat timing summaries, and the
 # partition budgets, pin order and clock report, which are measured here on the routed layouts.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF := $(GRADE_BUILD)/handoff
+HANDOFF_WORK := $(GRADE_BUILD)/handoff_work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := $(SETUP_CORNER) $(HOLD_CORNER)
 
-# Release 1.1: the ECO partition inside the top's database of 1.1.
+# Release 1.1: the ECO partition inside the top's database of 1.1. A grade: its own levels.
+ifeq ($(GRADE),)
 HANDOFF_TOP_DIR := $(ECO_TOP_DIR)
 HANDOFF_PART_DIR := $(ECO_PART_DIR)
 HANDOFF_PART_VIEWS := $(ECO_VIEWS)
 HANDOFF_TOP_GDS := $(ECO_TOP_DIR)/6_final.gds
 HANDOFF_FLAT_DIR := $(ECO_FLAT_DIR)
+else
+HANDOFF_TOP_DIR := $(TOP_DIR)
+HANDOFF_PART_DIR := $(PART_DIR)
+HANDOFF_PART_VIEWS := $(PART_VIEWS)
+HANDOFF_TOP_GDS := $(TOP_DIR)/6_final.gds
+HANDOFF_FLAT_DIR := $(FLAT_DIR)
+endif
 
 .PHONY: handoff handoff-cases
 
@@ -51,10 +59,10 @@ $(HANDOFF)/$(TOP).lef: $(TOP_DIR)/6_final.odb $(HANDOFF_PART_VIEWS)/$(PART).lef 
 HANDOFF_TABLES := $(foreach level,partition flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_WORK)/$(level)_$(mode)_$(corner).tsv)))
 handoff_word = $(word $(1),$(subst _, ,$(2)))
-handoff_sdc = constraints/$(if $(filter flat,$(1)),$(TOP),$(PART)).$(2).sdc
+handoff_sdc = constraints/$(if $(filter flat,$(1)),$(TOP_DESIGN),$(PART_DESIGN)).$(2).sdc
 
 $(HANDOFF_TABLES): $(HANDOFF_WORK)/%.tsv: $(TOP_DIR)/6_final.odb $(HANDOFF_PART_DIR)/6_final.odb scripts/partition_budgets.tcl \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP).$(mode).sdc constraints/$(PART).$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP_DESIGN).$(mode).sdc constraints/$(PART_DESIGN).$(mode).sdc)
 	@mkdir -p $(HANDOFF_WORK)
 	$(call run_logged,BUDGET_LEVEL=$(call handoff_word,1,$*) BUDGET_MODE=$(call handoff_word,2,$*) \
 	  BUDGET_CORNER=$(call handoff_word,3,$*) BUDGET_LIBS="$(LIBS_$(call handoff_word,3,$*))" \

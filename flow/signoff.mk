@@ -1,36 +1,51 @@
 # SIGN-OFF
-# Release 1.1: the 1.0 layouts are rebuilt as the ECO's start, the ECO is made on them, and both ECO
-# configurations are signed off. signoff-1.0 signs off the 1.0 configurations. Every step runs even when
-# an earlier one fails, and the target fails at the end if any did. The top's check of levels reads the
-# partition's report, so the partition runs first.
+# Release 1.2: the 1.125 GHz grade of release 1.1, whose 1.0 layouts are rebuilt as the ECO's start and
+# the ECO made on them, and the 1.25 GHz grade, built in full. Every own check of both grades runs, then
+# sign-off of the four configurations, each partition before its top, whose check of levels reads the
+# partition's report, then the hand-off of both grades. signoff-1.0 signs off the 1.0 configurations.
+# Every step runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_JOBS := 8
 SIGNOFF_CASES := floorplan-cases hold-share-cases unit-sizes-cases reset-proof handoff-cases
 SIGNOFF_OWN_CHECKS := part-check top-check scan-shift xcheck unit-sizes part-channels scan-cases xcheck-cases \
   $(SIGNOFF_CASES)
 ECO_OWN_CHECKS := part-check top-check unit-sizes eco-part-checks eco-equiv eco-paths eco-top-unchanged scan-cases \
   xcheck-cases $(SIGNOFF_CASES) handoff-sdc-cases eco-top-unchanged-cases
+GRADE_OWN_CHECKS := part-check top-check top-check-final unit-sizes part-channels scan-shift xcheck
+GRADE_CHECKS := grade-drop-in grade-drop-in-cases
 
 # The simulations of 1.1 read the ECO partition's netlists and the patched RTL. The cases of the own checks
 # run on 1.0's, which they were made from.
 ECO_SIMULATIONS := scan-shift xcheck
 ECO_SIMULATION_SETTINGS := SIM_PART_DIR=$(ECO_PART_DIR) SIM_RTL=$(ECO_SRC)/rtl SIM_OUT=$(ECO_DIR)/sim
 
+# $(call signoff_level,CONFIGURATION)
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(1) --record \
+  || failed="$$failed sign-off/$(1)"
+
 .PHONY: signoff signoff-1.0
 
 signoff: part-gds part-views eco-part-gds eco-part-views eco-part-image eco-top-gds eco-top-image top-check-final \
   eco-flat-timing eco-clock-report
 	failed=""; \
+	$(GRADE_MAKE) part-gds part-views part-image top-gds top-image flat-timing clock-report || failed="$$failed grade"; \
 	for check in $(ECO_OWN_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) $(ECO_SIMULATIONS) $(ECO_SIMULATION_SETTINGS) || failed="$$failed simulations"; \
-	signoff run signoff/sgc_partition_$(ECO).toml -j $(SIGNOFF_JOBS) --out build/signoff/sgc_partition_$(ECO) --record \
-	  || failed="$$failed sign-off/sgc_partition_$(ECO)"; \
-	signoff run signoff/feltre_sgc_$(ECO).toml -j $(SIGNOFF_JOBS) --out build/signoff/feltre_sgc_$(ECO) --record \
-	  || failed="$$failed sign-off/feltre_sgc_$(ECO)"; \
+	for check in $(GRADE_OWN_CHECKS); do \
+	  $(GRADE_MAKE) $$check || failed="$$failed $$check/1250"; \
+	done; \
+	for check in $(GRADE_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	$(call signoff_level,sgc_partition_1250); \
+	$(call signoff_level,feltre_sgc_1250); \
+	$(call signoff_level,sgc_partition_$(ECO)); \
+	$(call signoff_level,feltre_sgc_$(ECO)); \
 	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(GRADE_MAKE) handoff || failed="$$failed handoff/1250"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: release 1.1, every level and every own check passed"
+	echo "signoff: release 1.2, both grades, every level and every own check passed"
 
 signoff-1.0: part-gds part-views part-image top-gds top-image top-check-final flat-timing clock-report
 	failed=""; \

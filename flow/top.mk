@@ -1,18 +1,20 @@
 TOP := feltre_sgc
-TOP_DIR := $(BUILD)/$(TOP)
-TOP_SCRATCH := $(BUILD)/flow_top
+TOP_DESIGN := $(TOP)$(GRADE_SUFFIX)
+TOP_DIR := $(GRADE_BUILD)/$(TOP)
+TOP_SCRATCH := $(GRADE_BUILD)/flow_top
 TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_LOGS := $(TOP_DIR)/logs
 TOP_REPORTS := $(TOP_DIR)/reports
-TOP_RTL := $(call design_files,$(TOP))
-TOP_SDC := constraints/$(TOP).func.sdc
+TOP_RTL := $(call design_files,$(TOP_DESIGN))
+TOP_SDC := constraints/$(TOP_DESIGN).func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP_DESIGN).shift.sdc
 
 # Views of the placed partition, from the partition flow.
-TOP_PART_LEF := $(BUILD)/sgc_partition/views/sgc_partition.lef
-TOP_PART_LIB := $(BUILD)/sgc_partition/views/sgc_partition_SS.lib
+TOP_PART_LEF := $(PART_DIR)/views/sgc_partition.lef
+TOP_PART_LIB := $(PART_DIR)/views/sgc_partition_SS.lib
 
-TOP_PART_LIB_FF := $(BUILD)/sgc_partition/views/sgc_partition_FF.lib
-TOP_PART_GDS := $(BUILD)/sgc_partition/6_final.gds
+TOP_PART_LIB_FF := $(PART_DIR)/views/sgc_partition_FF.lib
+TOP_PART_GDS := $(PART_DIR)/6_final.gds
 
 TOP_LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(TOP_PART_LEF)
 TOP_LIB_FILES := $(call cell_libs,SS) $(TOP_PART_LIB)
@@ -20,7 +22,7 @@ TOP_LIB_FILES_FF := $(call cell_libs,FF) $(TOP_PART_LIB_FF)
 
 # Files that every stage of the router reads besides its own.
 TOP_COMMON := flow/common/open.tcl flow/common/checks.tcl tools/router_stage.tcl tools/tools.mk \
-  constraints/$(TOP).shift.sdc
+  $(TOP_SHIFT_SDC)
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place-global top-place top-cts top-route-global top-route \
   top-final top-gds top-image top-check top-check-final top-early part-check floorplan-cases
@@ -185,7 +187,7 @@ $(TOP_DIR)/3_2_place_dp.odb: $(TOP_STAMPS)/place_dp
 
 # CLOCK TREE AND TIMING REPAIR
 # From here on the slow corner is loaded for setup and the fast one for hold.
-TOP_TIMED_ENV = $(TOP_STAGE_ENV) CORNERS="$(SETUP_CORNER) $(HOLD_CORNER)" SHIFT_SDC_FILE=constraints/$(TOP).shift.sdc \
+TOP_TIMED_ENV = $(TOP_STAGE_ENV) CORNERS="$(SETUP_CORNER) $(HOLD_CORNER)" SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
   LIB_FILES_$(SETUP_CORNER)="$(TOP_LIB_FILES)" \
   LIB_FILES_$(HOLD_CORNER)="$(TOP_LIB_FILES_FF)" PARTITION_LIB=$(TOP_PART_LIB)
 TOP_ROUTED_ENV = $(TOP_TIMED_ENV) CLOCK_TREE_BUILT=1
@@ -259,7 +261,7 @@ $(TOP_REPORTS)/layout.png: $(TOP_DIR)/6_final.gds flow/scripts/top_image.py
 # Both levels' final netlists and parasitics, the partition's read once for each copy, at the slow and
 # the fast corner in both modes. A sign-off run's layout/final.v and parasitics/CORNER.spef of each
 # level can stand in for them. The clock report then takes the clock arrivals of the slow corner in func.
-FLAT_DIR := $(BUILD)/flat
+FLAT_DIR := $(GRADE_BUILD)/flat
 FLAT_RUNS := func_$(SETUP_CORNER) func_$(HOLD_CORNER) shift_$(SETUP_CORNER) shift_$(HOLD_CORNER)
 FLAT_TOP_NETLIST := $(TOP_DIR)/6_final.v
 FLAT_TOP_SPEF := $(TOP_DIR)/6_final.spef
@@ -272,11 +274,11 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).summary.txt)
 clock-report: $(FLAT_DIR)/clock_report.txt
 
 $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).summary.txt): $(FLAT_DIR)/%.summary.txt: $(TOP_DIR)/6_final.odb \
-  $(PART_DIR)/6_final.odb scripts/flat_timing.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+  $(PART_DIR)/6_final.odb scripts/flat_timing.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
 	@mkdir -p $(FLAT_DIR)
 	$(call run_logged,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_SETUP_CORNER=$(SETUP_CORNER) FLAT_LIBS="$(LIBS_$(word 2,$(subst _, ,$*)))" \
-	  FLAT_SDC=constraints/$(TOP).$(word 1,$(subst _, ,$*)).sdc TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_SDC=constraints/$(TOP_DESIGN).$(word 1,$(subst _, ,$*)).sdc TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  TOP_SPEF=$(FLAT_TOP_SPEF) PARTITION_NETLIST=$(FLAT_PART_NETLIST) PARTITION_SPEF=$(FLAT_PART_SPEF) \
 	  PARTITIONS="$(FLAT_PARTITIONS)" FLAT_OUT=$(FLAT_DIR) sta -no_splash -exit scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log)
 

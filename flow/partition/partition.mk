@@ -1,11 +1,13 @@
 PART := sgc_partition
-PART_DIR := $(BUILD)/$(PART)
-PART_SCRATCH := $(BUILD)/flow_part
+PART_DESIGN := $(PART)$(GRADE_SUFFIX)
+PART_DIR := $(GRADE_BUILD)/$(PART)
+PART_SCRATCH := $(GRADE_BUILD)/flow_part
 PART_LOGS := $(PART_DIR)/logs
 PART_REPORTS := $(PART_DIR)/reports
 PART_STAMPS := $(PART_DIR)/stamps
-PART_RTL := $(call design_files,$(PART))
-PART_SDC := constraints/$(PART).func.sdc
+PART_RTL := $(call design_files,$(PART_DESIGN))
+PART_SDC := constraints/$(PART_DESIGN).func.sdc
+PART_SHIFT_SDC := constraints/$(PART_DESIGN).shift.sdc
 
 include flow/partition/config.mk
 
@@ -34,7 +36,7 @@ clean-partition:
 # A stage runs again when the stamp of its inputs changes: the hashes of its files, the tools'
 # versions and its settings. Files common to the router's stages come first.
 PART_COMMON := flow/common/open.tcl flow/common/checks.tcl tools/router_stage.tcl $(LEF_FILES) $(LIBS_SS) \
-  constraints/$(PART).shift.sdc
+  $(PART_SHIFT_SDC)
 part_stamp = @$(STAMP) $@ $(1) tools/tools.mk --text "$(TOOL_VERSIONS)" $(addprefix --setting ,DONT_USE_CELLS $(2))
 PART_STAGE_ENV = DESIGN=$(PART) LIB_FILES="$(LIBS_SS)" SDC_FILE=$(PART_DIR)/1_synth.sdc \
   SCRATCH=$(PART_SCRATCH) REPORTS=$(PART_REPORTS)
@@ -106,7 +108,7 @@ $(PART_DIR)/3_2_place_dp.odb: $(PART_STAMPS)/place_dp
 # From here on the slow corner is loaded for setup and the fast one for hold. The SRAM's one typical view
 # serves both, so the fast corner reads a copy under another library name.
 PART_FAST_SRAM_LIB := $(PART_SCRATCH)/libs/$(notdir $(basename $(SRAM_LIB)))_$(HOLD_CORNER).lib
-PART_TIMED_ENV = $(PART_STAGE_ENV) CORNERS="$(SETUP_CORNER) $(HOLD_CORNER)" SHIFT_SDC_FILE=constraints/$(PART).shift.sdc \
+PART_TIMED_ENV = $(PART_STAGE_ENV) CORNERS="$(SETUP_CORNER) $(HOLD_CORNER)" SHIFT_SDC_FILE=$(PART_SHIFT_SDC) \
   LIB_FILES_$(SETUP_CORNER)="$(LIBS_$(SETUP_CORNER))" \
   LIB_FILES_$(HOLD_CORNER)="$(call cell_libs,$(HOLD_CORNER)) $(PART_FAST_SRAM_LIB)"
 
@@ -202,7 +204,7 @@ $(PART_VIEWS)/$(PART).lef: $(PART_STAMPS)/views
 # EQUIVALENCE OF THE PLACED NETLIST
 # Scan is compared in functional mode: scan_en is held low and the scan outputs are taken off both
 # netlists.
-PART_EQUIV := $(realpath $(BUILD))/flow_part/equiv
+PART_EQUIV := $(realpath $(GRADE_BUILD))/flow_part/equiv
 
 $(PART_STAMPS)/equiv: $(PART_DIR)/3_1_place_gp.odb FORCE
 	$(call part_stamp,$(PART_DIR)/3_1_place_gp.v $(PART_DIR)/synth_stages $(PART_RTL) $(LIBS_SS) \

@@ -86,6 +86,10 @@ def main():
     tap_share = float(setting("TAP_AREA_PCT")) / 100
     core_height = (placed_cells + macro_area) / (utilization - tap_share) / core_width
     die_height = snap_nearest(core_height + 2 * margin, float(setting("DIE_STEP_Y")))
+
+    # A grade built into the outline of an earlier build keeps that height.
+    if os.environ.get("FIXED_DIE_HEIGHT"):
+        die_height = float(os.environ["FIXED_DIE_HEIGHT"])
     core = [margin, margin, die_width - margin, die_height - margin]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     tap_area = tap_share * core_area
