@@ -904,3 +904,129 @@ those of the table above, with the same survivor.
 Beside the sign-off command, our own scripts run the scan shift simulation,
 the four-state reset check at both levels, flat timing with the flat clock
 report, and the floorplan and scan target check.
+
+1.25 GHz grade
+--------------
+
+The 1.25 GHz grade is the RTL of release 1.1 built afresh for a core period
+of 0.8 ns. It keeps the die, the partition outline, the partition places and
+orientations, the pins and their order, the monitor keep-out and the channels
+of 1.1, so that the chip can take either grade without a floorplan change.
+Everything else stays as at 1.1: the ring and shift clocks, the uncertainties,
+the top's port delays, the latency of 37 cycles and every limit. The grade
+builds under ``build/1250`` (``make GRADE=1250``), from design descriptions,
+constraints and sign-off configurations named ``*_1250``. The 1.125 GHz grade
+of releases 1.0 and 1.1 builds exactly as before.
+
+Starting point
+~~~~~~~~~~~~~~
+
+We timed the routed layouts of 1.1 against the grade's constraints at SS with
+``scripts/endpoint_slack.tcl``, which lists every failing setup endpoint with
+the cells, threshold voltages, wire delay and clock arrivals of its worst path
+(*1.25 GHz grade, first build*). In the partition alone 46 endpoints fail,
+the worst by 44.9 ps. Flat, the same 46 fail in each of the four copies (184
+in all), and no path of the top's own logic or across a partition port fails.
+
+.. list-table:: Failing endpoints of 1.1 at 0.8 ns, partition at SS
+   :header-rows: 1
+   :widths: 28 12 12 16 14 18
+
+   * - Endpoints
+     - Count
+     - Worst (ps)
+     - Cells on path
+     - RVT share
+     - Clock of capture
+   * - SRAM address, from the popcount and base add
+     - 16
+     - −44.9
+     - 15 on average
+     - 78%
+     - 35 ps before launch
+   * - popcount first stage (``u_child_count``)
+     - 26
+     - −43.5
+     - 13
+     - 100%
+     - 3 ps after launch
+   * - rule compare (``u_rule_match``)
+     - 4
+     - −31.2
+     - 17
+     - 86%
+     - within 1 ps
+
+Wire delay is under 7 ps on every one of these paths, so placement is not the
+cause. The paths are deep logic in RVT cells, and the SRAM address paths also
+lose the SRAM clock's lead of about 35 ps, which the plan gives the SRAMs for
+their read data and hold (see Clock tree).
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+The lever is the threshold voltage. Synthesis of the grade maps to LVT in
+place of RVT, and may take SLVT where the period needs it. RVT is barred in
+synthesis except for the cells that the RTL instantiates (the clock gates).
+The estimate of synthesis, before layout, improved from −53.0 ps with RVT
+first to −32.0 ps with LVT, at the same area within 0.1%, since the three
+threshold voltages share every footprint. The layout's repair then takes
+each cell back to the slowest threshold voltage that its slack allows, which
+saves leakage, and uses SLVT only where LVT falls short.
+
+SLVT is limited to 32% of the cells at each level. At 1.1 the partition used
+2.1% (332 of 15,764 cells), mostly in the clock tree. The grade was planned
+at under 10% (about 1,700 cells), which leaves the ceiling for the last
+repairs. The partition's utilization at global placement does not move with
+the threshold voltage, and the 53% target holds in the fixed outline as long
+as synthesis adds no more than about 100 um² of cells.
+
+If the threshold voltage alone had not closed the SRAM address paths, the
+next lever was the SRAM clock lead (``SRAM_CLOCK_LEAD``), within the read data
+paths' margin and the 100 ps skew limit, then placement of the popcount next
+to each SRAM's address pins.
+
+Port budgets at 0.8 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The setup uncertainty leaves 800 − 27 = 773 ps per cycle for both levels.
+The top's needs below are those that flat timing of 1.1 measured on the worst
+copy, from the mean clock arrival at the port registers (the hand-off's budget
+table of *Release 1.1*). The partition's needs are the routed 1.1 partition's
+own worst paths from or to each port group. Only ``wr_data`` changes its
+budget, because its partition path needs 224 ps and 600 ps of input delay
+would leave 173 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Ports
+     - Top's part (ps)
+     - Top needed at 1.1 (ps)
+     - Partition keeps (ps)
+     - Partition needed at 1.1 (ps)
+   * - ``req_*``, ``wr_valid``, ``wr_target``, ``wr_addr``, ``rst_n``
+     - 400
+     - 197
+     - 373
+     - 232
+   * - ``wr_data``
+     - 500 (600 at 1.125 GHz)
+     - 438
+     - 273
+     - 224
+   * - ``rsp_*``, ``parity_error``
+     - 400
+     - 342
+     - 373
+     - 210
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 480 (60% of the period)
+     - 416
+     - 293
+     - 232
+
+The top's constraints change only in the period. The request input of 400 ps,
+the response output of 445 ps and the ring ports' 2.0 ns are the
+specification's and stay.
