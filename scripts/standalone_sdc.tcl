@@ -137,8 +137,11 @@ close $figures
 
 # REFERENCES
 # What at_mean_arrival returned in this session: '-clock CLOCK -reference_pin PIN', or '-clock CLOCK' alone
-# for a clock that reaches no register.
+# for a clock that reaches no register. A pin inside a partition copy is replaced by its clock arrival,
+# so that the top's file also serves a top timed with the partition's views. The timer takes a
+# reference's late arrival for a maximum delay and its early arrival for a minimum, so both are kept.
 set written {}
+set arrivals {}
 dict for {variable clock} $references {
     if {![info exists ::$variable]} {
         fail "$variable is not set after $sdc_in is read"
@@ -149,21 +152,40 @@ dict for {variable clock} $references {
         fail "at_mean_arrival $clock gave '$words', not -clock $clock with a reference pin"
     }
     set replacement "-clock $clock"
-    if {[llength $words] == 4} {
-        set pin [get_full_name [lindex $words 3]]
-        append replacement " -reference_pin \[get_pins {$pin}\]"
-        puts [format "standalone_sdc: %s %s %s: %s reference pin %s" $level $::env(SDC_MODE) $corner $clock $pin]
-    } else {
+    if {[llength $words] == 2} {
         puts [format "standalone_sdc: %s %s %s: %s has no reference pin" $level $::env(SDC_MODE) $corner $clock]
+        dict set written $variable $replacement
+        continue
     }
-    dict set written $variable $replacement
+    set pin [get_full_name [lindex $words 3]]
+    puts [format "standalone_sdc: %s %s %s: %s reference pin %s" $level $::env(SDC_MODE) $corner $clock $pin]
+    set inside ""
+    if {$level eq "flat"} {
+        foreach partition $::env(PARTITIONS) {
+            if {[string match $partition/* $pin]} {
+                set inside $partition
+            }
+        }
+    }
+    if {$inside eq ""} {
+        dict set written $variable "$replacement -reference_pin \[get_pins {$pin}\]"
+        continue
+    }
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp [format {\(%s \^\) r ([-\d.]+):([-\d.]+)} $clock] $text -> early late]} {
+        fail "no rising arrival of $clock at $pin"
+    }
+    puts [format "standalone_sdc: %s %s %s: %s arrives at %s ps late and %s ps early, inside %s" $level \
+        $::env(SDC_MODE) $corner $clock $late $early $inside]
+    dict set arrivals $variable [list $clock $pin $late $early]
 }
 puts [format "standalone_sdc: %s %s %s under %s: setup WNS %.3f ps, hold WNS %.3f ps" $level $::env(SDC_MODE) \
     $corner $sdc_in $setup_wns $hold_wns]
 
 # STAND-ALONE FILE
 # The committed text, without the line that sources the sign-off procedures and without their calls,
-# with each reference written into the port delays that used it.
+# with each reference written into the port delays that used it. A reference given by its arrival adds
+# the arrival to an input's delay and takes it from an output's.
 if {$level eq "flat"} {
     set layouts "layouts in [file dirname $::env(TOP_NETLIST)] and [file dirname $::env(PARTITION_NETLIST)]"
 } else {
@@ -171,12 +193,34 @@ if {$level eq "flat"} {
 }
 set text [list "# Written by $generator from $sdc_in for the $corner corner, with the reference pins of\
     the routed $layouts."]
+if {[dict size $arrivals]} {
+    lappend text "# A reference register inside a partition copy is given by its clock arrival, late for a\
+        maximum delay and early for a minimum."
+}
 set number 0
 foreach line $lines {
     incr number
     if {[regexp {^\s*source\s+(\S+)\s*$} $line]} continue
-    if {[regexp {^\s*set\s+\w+\s+\[at_mean_arrival\s} $line]} continue
+    if {[regexp {^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s} $line -> indent variable]} {
+        if {[dict exists $arrivals $variable]} {
+            lassign [dict get $arrivals $variable] clock pin late early
+            lappend text "${indent}set ${variable}_late $late" "${indent}set ${variable}_early $early"
+        }
+        continue
+    }
     if {![regexp {^\s*#} $line]} {
+        dict for {variable values} $arrivals {
+            if {![regexp "\\\$$variable\\M" $line]} continue
+            set clock [lindex $values 0]
+            if {![regexp "^(\\s*set_(input|output)_delay\\s+)\\{\\*\\}\\\$$variable\\s+-(max|min)\\s+(\\S+)(\\s.*)\$" $line \
+                    -> head direction side value tail]} {
+                fail "$sdc_in line $number: \$$variable is used other than as 'set_input_delay {*}\$$variable -max|-min\
+                    VALUE' or set_output_delay, which has no form with a clock arrival"
+            }
+            set operator [expr {$direction eq "input" ? "+" : "-"}]
+            set arrival [expr {$side eq "max" ? "late" : "early"}]
+            set line "$head-clock $clock -$side \[expr {$value $operator \$${variable}_$arrival}\]$tail"
+        }
         dict for {variable replacement} $written {
             regsub -all "\\{\\*\\}\\\$$variable\\M" $line [string map {\\ \\\\ & \\&} $replacement] line
             if {[regexp "\\\$$variable\\M" $line]} {
