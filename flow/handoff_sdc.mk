@@ -9,7 +9,7 @@
 SDC_PART_DIR := $(HANDOFF_PART_DIR)
 SDC_TOP_DIR := $(TOP_DIR)
 SDC_FLAT_DIR := $(HANDOFF_FLAT_DIR)
-SDC_OUT := $(BUILD)/handoff_sdc
+SDC_OUT := $(GRADE_BUILD)/handoff_sdc
 SDC_MODES := func shift
 SDC_CORNERS := $(SETUP_CORNER) $(HOLD_CORNER)
 SDC_TOLERANCE_PS := 0.5
@@ -46,14 +46,14 @@ sdc_generate = $(call run_logged,$(2) SDC_LEVEL=$(1) SDC_MODE=$(call sdc_word,1,
   sta -no_splash -exit scripts/standalone_sdc.tcl,$(@:.sdc=.log))
 
 $(SDC_PART_FILES): $(SDC_OUT)/$(PART).%.sdc: scripts/standalone_sdc.tcl $(SDC_PART_LAYOUT) \
-  $(foreach mode,$(SDC_MODES),constraints/$(PART).$(mode).sdc)
+  $(foreach mode,$(SDC_MODES),constraints/$(PART_DESIGN).$(mode).sdc)
 	@mkdir -p $(SDC_OUT)
-	$(call sdc_generate,partition,$(SDC_PART_ENV),constraints/$(PART).$(call sdc_word,1,$*).sdc,$*)
+	$(call sdc_generate,partition,$(SDC_PART_ENV),constraints/$(PART_DESIGN).$(call sdc_word,1,$*).sdc,$*)
 
 $(SDC_TOP_FILES): $(SDC_OUT)/$(TOP).%.sdc: scripts/standalone_sdc.tcl $(SDC_PART_LAYOUT) $(SDC_TOP_LAYOUT) \
-  $(foreach mode,$(SDC_MODES),constraints/$(TOP).$(mode).sdc)
+  $(foreach mode,$(SDC_MODES),constraints/$(TOP_DESIGN).$(mode).sdc)
 	@mkdir -p $(SDC_OUT)
-	$(call sdc_generate,flat,$(SDC_FLAT_ENV),constraints/$(TOP).$(call sdc_word,1,$*).sdc,$*)
+	$(call sdc_generate,flat,$(SDC_FLAT_ENV),constraints/$(TOP_DESIGN).$(call sdc_word,1,$*).sdc,$*)
 
 $(foreach level,$(PART) $(TOP),$(call sdc_files,$(level),committed.txt)): $(SDC_OUT)/%.committed.txt: $(SDC_OUT)/%.sdc
 	@test -s $@ || { echo "no slack figures in $@"; exit 1; }
