@@ -25,8 +25,12 @@ endif
 
 .PHONY: handoff handoff-cases
 
+# Without GRADE, both grades are handed off, each into its own folder.
 handoff: $(HANDOFF)/contents.txt
 	@cat $(HANDOFF)/contents.txt
+ifeq ($(GRADE),)
+	$(GRADE_MAKE) handoff
+endif
 
 # TIMING VIEWS
 # The top's views come from its routed database and extraction, one session a corner, from the
