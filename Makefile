@@ -74,8 +74,11 @@ include flow/signoff.mk
 include flow/ci.mk
 include flow/grade.mk
 
-ci-flow: part-place-global part-equiv
-	@echo "ci-flow: sgc_partition placed, checked and proved equal to its RTL"
+# The partition of the 1.25 GHz grade. The patched sources are made by this make, so that the parallel
+# jobs of CI, which read them too, make them once.
+ci-flow: eco-sources
+	$(GRADE_MAKE) part-place-global part-check part-equiv
+	@echo "ci-flow: sgc_partition of the 1.25 GHz grade placed, checked and proved equal to its RTL"
 
 FORCE:
 include flow/formal.mk

@@ -1,32 +1,85 @@
 # CONTINUOUS INTEGRATION
-CI_OUT := build/ci
-CI_JOBS := 8
+# Both grades in one parallel make. Each job runs at most CI_THREADS threads, so that CI_JOBS jobs stay
+# within the machine's 15 cores.
+CI_OUT := $(BUILD)/ci
+CI_JOBS := 5
+CI_THREADS := 3
+CI_GRADE_BUILD := $(BUILD)/1250
 
-.PHONY: ci ci-model ci-bench ci-early ci-floorplan ci-sim ci-cases
+.PHONY: ci ci-jobs ci-model ci-lock ci-bench-partition ci-bench-top ci-bench-eco ci-release-flow \
+  ci-release-early-partition ci-release-early-top ci-sim ci-cases ci-standalone-cases ci-grade-top \
+  ci-grade-early-partition ci-grade-early-top
 
-ci: ci-model ci-bench ci-flow ci-early ci-floorplan ci-sim ci-cases
+# No Python writes byte code into the sources during the run. It would change the stamp of the ECO's
+# patched copy, which the grade's makes would then make again under the running jobs.
+ci:
+	PYTHONDONTWRITEBYTECODE=1 $(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(CI_THREADS) ci-jobs
 	@echo "ci: every step passed"
 
+# Longest chains first
+ci-jobs: ci-grade-early-top ci-cases ci-bench-top ci-bench-partition ci-bench-eco ci-release-early-top \
+  ci-grade-early-partition ci-release-early-partition ci-release-flow ci-lock ci-model ci-standalone-cases
+
+# MODEL
 ci-model: eco-sources
 	$(PYTHON) -m pytest -q -p no:cacheprovider model tests/cases
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/model $(ECO_SRC)/tests/cases
 
-# Release 1.0 and the ECO's patched sources of release 1.1.
-ci-bench: eco-sources
-	signoff run signoff/sgc_partition.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/sgc_partition
-	signoff run signoff/feltre_sgc.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/feltre_sgc
-	signoff run signoff/sgc_partition_$(ECO).toml --only lock,design,bench,mutants -j $(CI_JOBS) \
+# RTL SETS
+# Design, bench and mutants once for each RTL set: that of 1.0, and the ECO's patched copy of it, which
+# the 1.25 GHz grade builds too. The other configurations get the lock alone.
+ci-bench-partition: eco-sources
+	signoff run signoff/sgc_partition.toml --only lock,design,bench,mutants -j $(CI_THREADS) \
+	  --out $(CI_OUT)/sgc_partition
+
+ci-bench-top: eco-sources
+	signoff run signoff/feltre_sgc.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
+	  --out $(CI_OUT)/feltre_sgc
+
+ci-bench-eco: eco-sources
+	signoff run signoff/sgc_partition_$(ECO).toml --only lock,design,bench,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/sgc_partition_$(ECO)
 
-ci-early: ci-flow top-place
-	signoff run signoff/sgc_partition.toml --early build/sgc_partition/3_1_place_gp.def -j $(CI_JOBS) --out $(CI_OUT)/sgc_partition.early
-	signoff run signoff/feltre_sgc.toml --early build/feltre_sgc/3_2_place_dp.def -j $(CI_JOBS) --out $(CI_OUT)/feltre_sgc.early
+ci-lock: eco-sources
+	signoff run signoff/feltre_sgc_$(ECO).toml --only lock -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_$(ECO).lock
+	signoff run signoff/sgc_partition_1250.toml --only lock -j $(CI_THREADS) --out $(CI_OUT)/sgc_partition_1250.lock
+	signoff run signoff/feltre_sgc_1250.toml --only lock -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_1250.lock
 
-ci-floorplan: ci-flow top-place
-	$(MAKE) part-check top-check
+# 1.25 GHZ GRADE
+# ci-flow places the grade's partition, checks its floorplan and scan chains and proves it equal to the
+# RTL. Its views and the placed top follow in a make of their own, after that one.
+ci-grade-top: ci-flow
+	$(GRADE_MAKE) top-place top-check
 
-ci-sim: ci-flow top-place
+ci-grade-early-partition: ci-flow
+	signoff run signoff/sgc_partition_1250.toml --early $(CI_GRADE_BUILD)/$(PART)/3_1_place_gp.def \
+	  -j $(CI_THREADS) --out $(CI_OUT)/sgc_partition_1250.early
+
+# The top is judged placed, after the scan swap, because the shift mode's case analysis names the scan
+# flops, which the synthesized netlist does not have yet.
+ci-grade-early-top: ci-grade-top
+	signoff run signoff/feltre_sgc_1250.toml --early $(CI_GRADE_BUILD)/$(TOP)/3_2_place_dp.def \
+	  -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_1250.early
+
+# 1.0 LAYOUTS
+# The simulations and the cases run on the partition and the placed top of 1.0, which the cases were
+# made from.
+ci-release-flow: part-place-global part-equiv part-check top-check
+
+ci-release-early-partition: part-place-global
+	signoff run signoff/sgc_partition.toml --early $(PART_DIR)/3_1_place_gp.def -j $(CI_THREADS) \
+	  --out $(CI_OUT)/sgc_partition.early
+
+ci-release-early-top: top-place
+	signoff run signoff/feltre_sgc.toml --early $(TOP_DIR)/3_2_place_dp.def -j $(CI_THREADS) \
+	  --out $(CI_OUT)/feltre_sgc.early
+
+# SIMULATIONS AND CASES
+# The cases come after the simulations, since both write the four-state runs' file lists.
+ci-sim: top-place
 	$(MAKE) xcheck scan-shift
 
-ci-cases: ci-flow top-place
-	$(MAKE) floorplan-cases hold-share-cases scan-cases xcheck-cases unit-sizes-cases reset-proof handoff-cases
+ci-cases: ci-sim
+	$(MAKE) scan-cases xcheck-cases
+
+ci-standalone-cases: floorplan-cases hold-share-cases unit-sizes-cases reset-proof handoff-cases grade-drop-in-cases
