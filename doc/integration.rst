@@ -402,6 +402,71 @@ about 0.3% of the partition's cell area. No spare register is planned, since
 a spare flop would need a clock branch of its own; a change that needs a
 register stays a placement ECO with a new clock leaf.
 
+1.25 GHz grade
+--------------
+
+Release 1.2 adds a 1.25 GHz grade of the block. It takes the same place in
+the chip as the 1.125 GHz grade of release 1.1, and the chip can take either
+without a floorplan change. Its figures come from its own hand-off
+(``build/1250/handoff``), which holds the same kinds of file as 1.1's.
+
+What stays as in 1.1:
+
+- the die, the pins with their layers, positions and order, the partition
+  places and orientations, the monitor keep-out and the channels, checked by
+  ``make grade-drop-in`` against 1.1's layout,
+- the function, the port behaviour of *Feltre-SGC interface* and the latency
+  of 37 cycles,
+- the ring clock, the shift clock, the resets and the scan chains,
+- the top's port budgets of the table in Clocks, counted from the mean clock
+  arrival at the block's port registers, and the supplies.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.125 GHz (release 1.1)
+     - 1.25 GHz (release 1.2)
+   * - ``clk`` period
+     - 0.8888 ns
+     - 0.8 ns
+   * - partition cells, LVT / RVT / SLVT
+     - 45 / 15,387 / 332
+     - 577 / 15,451 / 553
+   * - top cells, LVT / RVT / SLVT
+     - 61 / 8,053 / 347
+     - 411 / 7,806 / 384
+   * - power on the workload, TT, whole block (*estimate*)
+     - 256.3 mW
+     - 272.1 mW
+   * - partition ``wr_data`` input delay
+     - 600 ps
+     - 500 ps
+   * - mean clock arrival at the port registers, SS / FF
+     - 299.2 / 199.3 ps
+     - 305.6 / 204.2 ps
+   * - clock insertion and skew, SS
+     - 310.2 / 42.0 ps
+     - 317.5 / 49.9 ps
+   * - clock insertion and skew, FF
+     - 213.3 / 36.8 ps
+     - 217.5 / 40.4 ps
+   * - worst partition budget slack, ``func`` setup / hold
+     - +39.8 / +5.2 ps
+     - +29.1 / +13.4 ps
+
+The chip's tree should balance its request and response registers to the
+grade's own insertion, which its Liberty views carry. The grade's partition
+budgets are met in every placed copy (``sgc_partition.budgets.txt``). With
+``scan_en`` free, the flat timing at SS measures 1,957.4 ps from the pin to
+the last scan flop that it reaches, more than two core cycles of the grade, so
+the tester's rule of Scan (change ``scan_en`` only with both clocks stopped,
+at least 10 ns before the next edge) applies unchanged. The grade carries no
+spare cells either (see Spare cells).
+
 Estimates
 ---------
 
@@ -417,8 +482,9 @@ These hand-off figures rest on the SRAM's typical-only model, timed with a
 Hand-off
 --------
 
-``make handoff`` builds the hand-off from a clean checkout into
-``build/handoff``:
+``make handoff`` builds the hand-off of both grades from a clean checkout,
+release 1.1's into ``build/handoff`` and the 1.25 GHz grade's into
+``build/1250/handoff``. Each holds:
 
 - the top's GDS with the four partitions merged in (``feltre_sgc.gds``) and
   the partition's GDS,
@@ -443,15 +509,28 @@ voltage and temperature for that corner.
 The committed constraints take the reference of every port delay from a
 procedure of the sign-off command, which returns the register clock pin
 nearest the mean clock arrival of the loaded corner. The handed-off
-constraints have that pin written into every port delay instead
-(``-reference_pin``), so any timer reads them as they are. The pin differs
-between SS and FF at both levels, and taking one corner's pin at the other
-moved the top's setup slack at FF by 6.1 ps, so there is one file per
-corner. Each file is read in a plain timing session on the routed layout, and
-must give the flow's worst setup and hold slack in its mode and corner
-within 0.5 ps, and the committed file's port delays. The top's files name
-registers inside the partition copies, so they serve flat timing with the
-partition's netlist, not a top timed with the partition's Liberty views.
+constraints have that reference written into every port delay instead, so any
+timer reads them as they are. The partition's files name the pin
+(``-reference_pin``). The top's reference register lies inside a partition
+copy, so the top's files give its measured late and early clock arrival at
+that corner (``core_late`` and ``core_early``, added to each delay) and name
+nothing inside a partition. They read the same way with the partitions'
+netlists and extractions (flat) and with the partitions as their Liberty
+views. The reference differs between SS and FF at both levels, and taking one
+corner's at the other moved the top's setup slack at FF by 6.1 ps, so there is
+one file per corner.
+
+Each file is checked on the routed layout in a plain timing session. A
+partition file must give the worst setup and hold slack of the committed file
+within 0.5 ps. A top file read flat must give the flat timing run's worst
+slacks within 0.5 ps, and read with the views it must give, over the top's own
+endpoints (its registers and outputs), the same worst slacks as the flat
+session over those endpoints, within 0.5 ps. Every port delay must equal the
+committed file's. At both grades the views and the flat sessions give the
+same worst slack over the top's endpoints to the printed 0.001 ps. Endpoint by
+endpoint they differ by up to 1.7 ps setup and 0.7 ps hold on paths that are not
+the worst, a difference that the check does not judge and that we have not
+traced. The flat timing remains the sign-off of the boundary.
 ``make handoff-cases`` and ``make handoff-sdc-cases`` run each check of the
 hand-off on a small good case and bad ones, which must fail.
 

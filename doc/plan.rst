@@ -984,7 +984,9 @@ as synthesis adds no more than about 100 um² of cells.
 If the threshold voltage alone had not closed the SRAM address paths, the
 next lever was the SRAM clock lead (``SRAM_CLOCK_LEAD``), within the read data
 paths' margin and the 100 ps skew limit, then placement of the popcount next
-to each SRAM's address pins.
+to each SRAM's address pins. Neither was needed. The first build closed both
+levels with the SRAM clock lead of 1.1 (30 ps), 3.3% SLVT in the partition
+and 4.5% at the top, and no ECO (*1.25 GHz grade, first build*).
 
 Port budgets at 0.8 ns
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -189,4 +189,24 @@ run was made without ``--record`` and ``runs/signoff.csv`` had no row for the gr
            error run: runs/signoff.csv has no row for sgc_partition_1250: run once with --record, and commit it
    SIGNOFF FAIL sgc_partition_1250 (not signed off): 27 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-No ECO was needed. The release run records the grade's rows.
+Sign-off of the top
+-------------------
+
+``signoff run signoff/feltre_sgc_1250.toml`` (46 min 58 s) passed 28 checks. Setup slack was +77.6 ps at
+SS, hold +10.3 ps at FF, IR drop 1.53%, power 272.1 mW for the whole block on the workload (*estimate*),
+DRC 0 on 315 of 1,575 windows. The check ``levels`` failed because the partition's run had failed on
+its record, and ``record`` failed for the same want of a row:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail sgc_partition: build/signoff/sgc_partition_1250/report.json says FAIL
+   SIGNOFF FAIL feltre_sgc_1250 (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The top's IR drop, 1.53% against 1.09% at 1.1 and within the top's share of 2.0%, is worst at the
+bottom of the spine next to the clock's root buffer (204.1, 1.35 um), in the first row. Together with the
+partition's 0.49% the two levels drop 2.02% against the limit of 3%.
+
+No ECO was needed. Both failures need only the recorded rows, which the release run writes with
+``--record``. The layouts were then rebuilt in another build folder after a change to the router's stage
+checks (commit 697901a), with the same partition and top DEFs byte for byte.
