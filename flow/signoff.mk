@@ -3,7 +3,8 @@
 # the ECO made on them, and the 1.25 GHz grade, built in full. Every own check of both grades runs, then
 # sign-off of the four configurations, each partition before its top, whose check of levels reads the
 # partition's report, then the hand-off of both grades. signoff-1.0 signs off the 1.0 configurations.
-# Every step runs even when an earlier one fails, and the target fails at the end if any did.
+# Every step runs even when an earlier one fails, and the target fails at the end if any did. A level
+# whose verdict is SIGNOFF OPEN does not fail the target: only its SIGNOFF line tells it from a pass.
 SIGNOFF_JOBS := 8
 SIGNOFF_CASES := floorplan-cases hold-share-cases unit-sizes-cases reset-proof handoff-cases
 SIGNOFF_OWN_CHECKS := part-check top-check scan-shift xcheck unit-sizes part-channels scan-cases xcheck-cases \
@@ -44,7 +45,8 @@ signoff: part-gds part-views eco-part-gds eco-part-views eco-part-image eco-top-
 	$(call signoff_level,feltre_sgc_$(ECO)); \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: release 1.2, both grades, every level and every own check passed"
+	echo "signoff: release 1.2, both grades: every own check and the hand-off passed, and no sign-off run" \
+	  "failed; a SIGNOFF OPEN verdict also exits 0, so each level's verdict is its SIGNOFF line above"
 
 signoff-1.0: part-gds part-views part-image top-gds top-image top-check-final flat-timing clock-report
 	failed=""; \
