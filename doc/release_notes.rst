@@ -1,6 +1,98 @@
 Feltre-SGC release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds a 1.25 GHz grade of release 1.1. Its function, RTL, testbench, latency of 37 cycles,
+die, partition outline, partition places and orientations, pins, pin order, monitor keep-out and
+channels are those of 1.1, so the chip can take either grade without a floorplan change. It is closed
+at a core clock period of 0.8 ns against the same limits as 1.1 (``signoff/*_1250.limits.toml``). The
+1.125 GHz grade of releases 1.0 and 1.1 builds exactly as before. Release 1.2 is built from commit 2c5bb1d.
+
+What is new
+~~~~~~~~~~~
+
+- The grade is built in full, not as an ECO: the RTL of 1.1 is synthesized again for 0.8 ns, and both
+  levels are laid out with the flow of 1.0 under ``build/1250`` (``make GRADE=1250``). Synthesis maps to
+  LVT in place of RVT, and the layout's repairs take cells back to RVT where their slack allows. The
+  partition keeps 1.1's outline by a fixed die height.
+- The grade's partition takes ``wr_data`` with 500 ps of input delay in place of 600 ps. Every other port
+  budget, the top's port delays, the ring clock and the shift clock are those of 1.1.
+- ``make grade-drop-in`` holds the grade's partition abstract (size and every pin) and its top DEF (die,
+  pins, partition places and orientations, blockages with the keep-out) to 1.1's.
+- The top of 1.1 is a database of its own: the routed 1.0 top database with the 1.1 partition's abstract
+  and views read in, written by the ECO's top stage as ODB and DEF, and handed off as 1.1's top
+  database. Its DEF, netlist and extraction equal 1.0's byte for byte.
+- The top's stand-alone constraints name nothing inside a partition, so they read flat and with the
+  partitions' Liberty views, and the hand-off check reads them both ways.
+- ``make handoff`` hands off both grades, 1.1's into ``build/handoff`` and the grade's into
+  ``build/1250/handoff``.
+
+Verdicts
+~~~~~~~~
+
+The release run, ``make signoff`` in a clean clone of 2c5bb1d beside the locked folder and with an
+empty build folder, took 9,326 s (155 minutes). It rebuilt 1.0 and the ECO of 1.1 on it, built the
+grade in full, ran every own check of both grades and signed off the four configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Static IR drop
+   * - ``sgc_partition_1250``
+     - SIGNOFF PASS, 27 checks
+     - +35.2
+     - +10.8
+     - 0.49%
+   * - ``feltre_sgc_1250``
+     - SIGNOFF PASS, 29 checks
+     - +77.6
+     - +10.3
+     - 1.53%
+   * - flat, 1.25 GHz
+     - met in both modes at SS and FF
+     - +29.7 (func), +561.0 (shift)
+     - +9.8 at FF in both modes
+     - 2.02% together
+   * - ``sgc_partition_wildcard_ports``
+     - SIGNOFF PASS, 29 checks
+     - +38.1
+     - +9.7
+     - 0.48%
+   * - ``feltre_sgc_wildcard_ports``
+     - SIGNOFF OPEN, 29 checks passed, frozen open as a fault of the tool
+     - +97.9
+     - +11.4
+     - 1.09%
+   * - flat, 1.125 GHz
+     - met in both modes at SS and FF
+     - +43.9 (func), +669.6 (shift)
+     - +9.7 at FF in both modes
+     - 1.57% together
+
+``signoff run --release`` on the same build gave SIGNOFF PASS on ``sgc_partition_1250`` (28 checks)
+and ``feltre_sgc_1250`` (30 checks), so the 1.25 GHz grade is signed off at the release bars.
+The --release runs on the two 1.1 configurations of the same build had not ended when this was written.
+
+Known to be open
+~~~~~~~~~~~~~~~~
+
+- The top of 1.1 is not signed off: its frozen check can't read the 1.0 top database with sign-off's
+  OpenROAD (a fault of the tool, ``signoff/pending``), and ``make eco-top-unchanged`` stands in.
+- The grade has no spare cells.
+- DRC ran on sampled windows; the rtl check leaves 112 compare points on random cycles; one control
+  mutant survives; SRAM timing, power and IR drop are estimates from a typical-only model.
+- The top's IR drop rose from 1.09% to 1.53% in the grade; where it is worst is known, its cause was not
+  traced.
+- ``make signoff-1.0`` was not run on the release build.
+- At 2c5bb1d, ``make signoff`` ends with a line that says every level passed, although a SIGNOFF OPEN
+  verdict also exits 0; the top of 1.1 was OPEN. The line was corrected after the release run.
+
 Release 1.1
 -----------
 

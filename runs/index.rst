@@ -170,3 +170,33 @@ has not run.
      - 0
      - 0 on the sampled windows
      - 2,724.8 (partition), 1,516.3 (top)
+   * - :doc:`grade-1250-first-build`
+     - 3d366c1, 1.25 GHz grade
+     - both levels, flat
+     - GDS, views, flat timing, sign-off of the partition (record check failed, no row yet) and the top
+     - +35.2 (partition), +77.6 (top), +29.7 flat
+     - 0
+     - +10.8 (partition), +10.3 (top), +9.8 flat (FF)
+     - 0
+     - 0 on the sampled windows
+     - 2,802.0 (partition), 1,544.6 (top)
+   * - :doc:`handoff-sdc-views`
+     - beff95e
+     - stand-alone constraints, both grades
+     - hand-off constraint check, flat and with the partition views
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+   * - :doc:`release-1.2`
+     - 2c5bb1d, both grades rebuilt from a clean clone
+     - both grades, both levels, flat
+     - GDS of both grades and of 1.1 on the rebuilt 1.0 layouts, every own check, whole sign-off of four configurations, hand-off of both grades, --release runs
+     - grade: +35.2 (partition), +77.6 (top), +29.7 flat; 1.1: +38.1, +97.9, +43.9 flat
+     - 0
+     - grade: +10.8, +10.3, +9.8 flat (FF); 1.1: +9.7, +11.4, +9.7 flat (FF)
+     - 0
+     - 0 on the sampled windows
+     - 2,802.0 (partition), 1,544.6 (top)

@@ -14,6 +14,21 @@ feltre_sgc,setup_slack_ns,0.097876
 feltre_sgc,synth_cells,6081
 feltre_sgc,timed_endpoints,13481
 feltre_sgc,wire_length_um,129637
+feltre_sgc_1250,bench_latency_cycles,37
+feltre_sgc_1250,bench_stall_cycles,0
+feltre_sgc_1250,cell_area_um2,1544.63
+feltre_sgc_1250,core_area_um2,16993
+feltre_sgc_1250,die_area_um2,152668
+feltre_sgc_1250,excepted_endpoints,735
+feltre_sgc_1250,exceptions,17
+feltre_sgc_1250,hold_slack_ns,0.010278
+feltre_sgc_1250,max_delays_ns,15.8
+feltre_sgc_1250,period_ns,0.8
+feltre_sgc_1250,power_mw,272.08
+feltre_sgc_1250,setup_slack_ns,0.077641
+feltre_sgc_1250,synth_cells,6063
+feltre_sgc_1250,timed_endpoints,13481
+feltre_sgc_1250,wire_length_um,133382
 feltre_sgc_wildcard_ports,bench_latency_cycles,37
 feltre_sgc_wildcard_ports,bench_stall_cycles,0
 feltre_sgc_wildcard_ports,cell_area_um2,1516.35
@@ -43,6 +58,20 @@ sgc_partition,setup_slack_ns,0.037564
 sgc_partition,synth_cells,13508
 sgc_partition,timed_endpoints,19614
 sgc_partition,wire_length_um,177256
+sgc_partition_1250,bench_latency_cycles,37
+sgc_partition_1250,bench_stall_cycles,0
+sgc_partition_1250,cell_area_um2,2802.04
+sgc_partition_1250,core_area_um2,28982
+sgc_partition_1250,die_area_um2,29726.4
+sgc_partition_1250,excepted_endpoints,0
+sgc_partition_1250,exceptions,2
+sgc_partition_1250,hold_slack_ns,0.010812
+sgc_partition_1250,period_ns,0.8
+sgc_partition_1250,power_mw,66.6765
+sgc_partition_1250,setup_slack_ns,0.035224
+sgc_partition_1250,synth_cells,13958
+sgc_partition_1250,timed_endpoints,19614
+sgc_partition_1250,wire_length_um,180186
 sgc_partition_wildcard_ports,bench_latency_cycles,37
 sgc_partition_wildcard_ports,bench_stall_cycles,0
 sgc_partition_wildcard_ports,cell_area_um2,2724.78

@@ -7,114 +7,116 @@ register and seven 256 x 128 SRAM levels, reads a 256-bit word of four port-rang
 highest-priority match. The response leaves 37 cycles after the request, in order, at one lookup per
 cycle. Table writes arrive on a 200 MHz register ring and take one request slot each.
 
-The block is built in ASAP7 at 1.125 GHz as the top level `feltre_sgc` with four placed copies of one
-hardened partition `sgc_partition`, 36 SRAMs in all. The specification is `doc/interface.rst`, the plan
-with its floorplan, clocking and derived budgets is `doc/plan.rst`, and chip integration reads
-`doc/integration.rst`. Releases 1.1 and 1.0 are described in `doc/release_notes.rst`.
+The block is built in ASAP7 as the top level `feltre_sgc` with four placed copies of one hardened
+partition `sgc_partition`, 36 SRAMs in all, in two speed grades that drop into the same place of the
+chip: 1.125 GHz (releases 1.0 and 1.1) and 1.25 GHz (release 1.2). The specification is
+`doc/interface.rst`, the plan with its floorplan, clocking and derived budgets is `doc/plan.rst`, and
+chip integration reads `doc/integration.rst`. The releases are described in `doc/release_notes.rst`.
 
-![Routed top level of release 1.1, M2 to M7, from the release run. The ECO added 17 cells in each partition and moved nothing visible at this scale.](doc/figures/layout.png)
+![Routed top level of the 1.25 GHz grade, M2 to M7, from the release run of 1.2. Its die, partition places, pins and keep-out are those of 1.1.](doc/figures/layout_1250.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is built from commit 862af52. It changes one behaviour of the partition: a rule whose
-protocol wildcard is set now matches whatever the request's ports are (release 1.0 compared its port
-fields too). The change is an ECO on the routed 1.0 partition, which make rebuilds from the 1.0 scripts:
-17 cells were placed in free sites beside the rule compare registers, no placed cell moved, and the
-clock tree, pins and outline stayed. The RTL, bench, model and case changes are patches in
-`eco/wildcard_ports/` that make applies to a copy, and the top's layout is that of 1.0. The run record
-is `runs/release-1.1.rst`.
+Release 1.2 adds the 1.25 GHz grade of release 1.1: the same RTL (1.0's with the patch of 1.1 applied
+to a copy), bench and function, synthesized and laid out afresh for a core period of 0.8 ns, in 1.1's die,
+partition outline, partition places, pins and keep-out. `make GRADE=1250` builds it under `build/1250`,
+and `make grade-drop-in` holds its partition abstract and top DEF to 1.1's. It closed in its first build,
+without an ECO: synthesis maps to LVT, and the layout's repairs take cells back to RVT where their slack
+allows (`runs/grade-1250-first-build.rst`). The top of 1.1 is now a database of its own, and the
+hand-off's stand-alone constraints of the top read both flat and with the partitions' Liberty views.
+The run record is `runs/release-1.2.rst`.
 
-Its release run, `make signoff` in a clean clone beside the locked folder with an empty build folder,
-took 7,100 s (118 minutes, beside the partition's --release run for its last part). The lock check ran
-and passed at both levels. The run gave SIGNOFF PASS on
-`sgc_partition_wildcard_ports` (29 checks) and SIGNOFF OPEN on `feltre_sgc_wildcard_ports`: 29 checks
-passed, and its frozen check stopped with "frozen.start is the final layout itself", since release 1.1
-leaves the top's layout exactly as at 1.0. That item stands in `signoff/pending` as a fault of the tool,
-and `make eco-top-unchanged` stands in for it (the top's DEF equals the start, and the ECO partition's
-abstract keeps 1.0's size and 299 pins). Every own check passed. `signoff run --release` then gave
-SIGNOFF PASS on `sgc_partition_wildcard_ports` (30 checks, its figures within the record's bounds) and
-SIGNOFF FAIL on `feltre_sgc_wildcard_ports` (30 checks passed, frozen failed), since the release bars
-allow nothing open. The partition is signed off at the release bars; the top is not, while that item is
-open. Excerpts of the reports are in
-`runs/reports/` and the figures in `runs/signoff.csv`.
-
-## Release 1.0
-
-Release 1.0 is built from commit b2693b2. Its release run, `make signoff` in a clean clone with an
-empty build folder, gave SIGNOFF PASS on `sgc_partition` (26 checks) and then on `feltre_sgc` (28
-checks, its check of levels reading the partition's run), and every own check passed, the hand-off's
-budget check among them. Nothing was listed in `signoff/pending` or `tb/pending` then. `signoff run
---release` then passed at both levels on the same build: SIGNOFF PASS on `sgc_partition`
-(27 checks) and on `feltre_sgc` (29 checks), with each level's figures within the record's bounds.
-Release 1.0 is signed off at the release bars.
-Excerpts of both reports are in `runs/reports/`, the figures in `runs/signoff.csv`, and the run in
-`runs/release-1.0.rst`.
+Release 1.2 is built from commit 2c5bb1d. Its release run, `make signoff` in a clean clone of that
+commit beside the locked folder with an empty build folder, took 155 minutes. It gave SIGNOFF PASS on
+`sgc_partition_1250`, `feltre_sgc_1250` and `sgc_partition_wildcard_ports`, and SIGNOFF OPEN on
+`feltre_sgc_wildcard_ports`, whose one open item is the frozen check that sign-off's OpenROAD can't run
+(below); every own check of both grades passed, and the hand-off of both grades was written.
+`signoff run --release` on the same build passed at both levels of the grade (SIGNOFF PASS
+`sgc_partition_1250`, 28 checks, and `feltre_sgc_1250`, 30 checks). The --release runs on the two 1.1 configurations of the same build had not ended when this was written.
 
 ## Targets and results
 
-Every figure below comes from the release run of 1.1, `make signoff` in a clean clone of 862af52
-with an empty build folder. Slack is at SS (0.63 V, 100 C) with 5% OCV and the specification's
-uncertainty, hold also at FF. SRAM paths rest on a typical-only model and are estimates. Run records
-are in `runs/`, and `runs/index.rst` lists them.
+Every figure below comes from the release run of 1.2 (2c5bb1d), `make signoff` in a clean clone with
+an empty build folder. The 1.125 GHz column measures the layouts of release 1.1, which that run rebuilt.
+Slack is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, hold also at FF. SRAM
+paths, power and IR drop rest on a typical-only SRAM model and are estimates. Run records are in `runs/`,
+and `runs/index.rst` lists them.
 
-| Target | Required | Measured | Where |
-|---|---|---|---|
-| Latency | at most 37 cycles, the same in every partition | 37 in every partition | bench run workload, sign-off of both levels |
-| Throughput | one lookup a cycle, less one per write | 0 stall cycles | bench run workload, sign-off of both levels |
-| Setup, SS, flat | no negative slack | +43.9 ps (func), +669.6 ps (shift), TNS 0 | `make eco-flat-timing` |
-| Hold, SS and FF, flat | no negative slack | +34.3 / +9.7 ps (func), +34.3 / +9.7 ps (shift) | `make eco-flat-timing` |
-| Setup and hold, each level | no negative slack at SS, TT and FF | partition +38.1 / +9.7 ps, top +97.9 / +11.4 ps | sign-off of each level |
-| Port budgets | every partition port in each placed copy | met, worst +39.8 ps setup and +5.2 ps hold (func), +270.9 ps and +5.2 ps (shift) | `make handoff` |
-| Request input, response output, ring ports | 400 ps, 445 ps, 2.0 ns | constrained as required | `constraints/feltre_sgc.func.sdc`, sign-off of the top |
-| Clock insertion, flat | at most 595 ps | 310.2 ps at SS, 213.3 ps at FF | `make eco-clock-report`, `make handoff` |
-| Clock skew, flat | at most 100 ps over every flop and SRAM clock pin | 42.0 ps at SS, 36.8 ps at FF over 19,484 sinks | `make eco-clock-report`, `make handoff` |
-| Hold buffers | under 10% of cell area | 2.25% in the partition, 4.60% of the top's own | final stage of each level, `make eco-part-checks` |
-| Partition utilization | 53% | 53.1% at global placement (1.0's placement, which the ECO keeps) | `make part-check` |
-| Channels between partitions | at most 12 um | 11.868 um | `make top-check-final` |
-| SLVT share | at most 32% of cells | 2.11% in the partition, 4.1% at the top | `make eco-part-checks`, final stage of the top |
-| Layers | partitions M1-M6, top M1-M7, M8-M9 power | as required | `make part-check top-check-final`, sign-off routing |
-| Static IR drop | at most 3% per rail, shared between the levels | partition 0.48%, top 1.09%, 1.57% together | sign-off of each level |
-| Outline | about 1.3:1, frozen at RTL freeze | 445.616 x 342.6 um (1.30:1), partition 191.808 x 154.98 um | sign-off goal `die_area_um2`, `make top-check-final` |
-| Monitor keep-out | about 30 x 30 um, no cells, no signal routing | 30.024 x 30.24 um at a third of the die height, empty | `make top-check-final` |
-| Scan | full scan, shift at 100 MHz | 8 chains per partition, 9 at the top, every chain shifts | `make scan-shift` on the ECO partition |
-| Size | about 102,000 cells and 36 SRAMs placed, first estimate | 15,764 per partition and 8,461 at the top, 71,517 and 36 SRAMs | final stage of each level |
-| ECO (own targets) | cells moved 0, removed 0, added at most 100 per partition, clock tree unchanged | 0 moved, 0 removed, 17 added, 4 resized, 43 nets rerouted, clock tree unchanged | sign-off frozen check of the partition |
+| Target | Required | 1.125 GHz (release 1.1 layouts) | 1.25 GHz (release 1.2 grade) | Where |
+|---|---|---|---|---|
+| Core clock | 0.8888 ns (1.0, 1.1), 0.8 ns (grade) | 0.8888 ns | 0.8 ns | `signoff/*.limits.toml` |
+| Latency | at most 37 cycles, the same in every partition | 37 in every partition | 37 in every partition | bench run workload, sign-off of both levels |
+| Throughput | one lookup a cycle, less one per write | 0 stall cycles | 0 stall cycles | bench run workload, sign-off of both levels |
+| Setup, SS, flat | no negative slack | +43.9 ps (func), +669.6 ps (shift), TNS 0 | +29.7 ps (func), +561.0 ps (shift), TNS 0 | `make eco-flat-timing`, `make GRADE=1250 flat-timing` |
+| Hold, SS and FF, flat | no negative slack | +34.3 / +9.7 ps (func), +34.3 / +9.7 ps (shift) | +27.6 / +9.8 ps (func), +27.6 / +9.8 ps (shift) | as above |
+| Setup and hold, each level | no negative slack at SS, TT and FF | partition +38.1 / +9.7 ps, top +97.9 / +11.4 ps | partition +35.2 / +10.8 ps, top +77.6 / +10.3 ps | sign-off of each level |
+| Port budgets | every partition port in each placed copy | met, worst +39.8 ps setup and +5.2 ps hold (func), +270.9 ps and +5.2 ps (shift) | met, worst +29.1 ps setup and +13.4 ps hold (func), +182.9 ps and +13.4 ps (shift) | `make handoff` |
+| Request input, response output, ring ports | 400 ps, 445 ps, 2.0 ns | constrained as required | constrained as required | `constraints/feltre_sgc*.func.sdc`, sign-off of the top |
+| Clock insertion, flat | at most 595 ps | 310.2 ps at SS, 213.3 ps at FF | 317.5 ps at SS, 217.5 ps at FF | `make eco-clock-report`, `make GRADE=1250 clock-report`, `make handoff` |
+| Clock skew, flat | at most 100 ps over every flop and SRAM clock pin | 42.0 ps at SS, 36.8 ps at FF over 19,484 sinks | 49.9 ps at SS, 40.4 ps at FF over 19,484 sinks | as above |
+| Hold buffers | under 10% of cell area | 2.25% in the partition, 4.60% of the top's own | 2.42% in the partition, 4.60% of the top's own | final stage of each level |
+| Partition utilization | 53% | 53.1% at global placement | 53.1% at global placement in 1.1's outline | `make part-check` |
+| Channels between partitions | at most 12 um | 11.868 um | 11.868 um | `make top-check-final` |
+| SLVT share | at most 32% of cells | 2.11% in the partition, 4.1% at the top | 3.34% in the partition, 4.46% at the top | final stage of each level |
+| Layers | partitions M1-M6, top M1-M7, M8-M9 power | as required | as required | `make part-check top-check-final`, sign-off routing |
+| Static IR drop | at most 3% per rail, shared between the levels | partition 0.48%, top 1.09%, 1.57% together | partition 0.49%, top 1.53%, 2.02% together | sign-off of each level |
+| Power, workload at TT (*estimate*) | reported | partition 62.9 mW, whole block 256.3 mW | partition 66.7 mW, whole block 272.1 mW | sign-off of each level |
+| Outline | about 1.3:1, frozen at RTL freeze | 445.616 x 342.6 um (1.30:1), partition 191.808 x 154.98 um | the same, held by `make grade-drop-in` | sign-off goal `die_area_um2`, `make top-check-final` |
+| Monitor keep-out | about 30 x 30 um, no cells, no signal routing | 30.024 x 30.24 um at a third of the die height, empty | the same | `make top-check-final` |
+| Scan | full scan, shift at 100 MHz | 8 chains per partition, 9 at the top, every chain shifts | the same | `make scan-shift` |
+| Size | about 102,000 cells and 36 SRAMs placed, first estimate | 15,764 per partition and 8,461 at the top, 71,517 and 36 SRAMs | 16,581 per partition and 8,601 at the top, 74,925 and 36 SRAMs | final stage of each level |
+| ECO of 1.1 (own targets) | cells moved 0, removed 0, added at most 100 per partition, clock tree unchanged | 0 moved, 0 removed, 17 added, 4 resized, 43 nets rerouted, clock tree unchanged | not an ECO: a full build | sign-off frozen check of the partition |
 
 ## Closed and open
 
 Closed:
 
-- The specification, the plan with its sizes by unit and its review table, and the integration notes,
-  with the spare cells that a next full build should carry.
+- The specification, the plan with its sizes by unit, its review table and the grade's plan, and the
+  integration notes for both grades.
 - The reference model, the RTL at full size and the self-checking testbench, passing at both levels with
-  100% line and branch coverage and every mutant bar, for 1.0 with eleven runs and for 1.1 with the
-  patched sources and twelve.
-- Release 1.1's ECO: proved equal to the patched RTL by the equivalence tool and by sign-off's equiv
-  check, with the rule compare path at +57.6 ps against +51.7 ps at 1.0 (`runs/release-1.1.rst`).
-- The partition signed off at the release commit, with flat timing, the flat clock report, the partition
-  budgets in every placed copy, the scan shift simulation of all 17 chains, the four-state reset check
-  and the reset-length proof.
-- Hand-off constraints that stand alone, one file per level, mode and corner, each within 0.05 ps of the
-  flow's worst slacks in a plain timing session.
+  100% line and branch coverage and every mutant bar, for 1.0 with eleven runs and for 1.1 and the
+  1.25 GHz grade with the patched sources and twelve.
+- The 1.25 GHz grade: both levels signed off (SIGNOFF PASS on `sgc_partition_1250` and
+  `feltre_sgc_1250`, and at the release bars with `--release`), flat timing met in both modes at SS and FF, every own check passed,
+  the drop-in check against 1.1 passed, and its hand-off written with every partition budget met.
+- Release 1.1's ECO, proved equal to the patched RTL by the equivalence tool and by sign-off's equiv
+  check (`runs/release-1.1.rst`), and its partition signed off.
+- The drop-in check of the grade against 1.1, with a failing case for each item.
+- Hand-off of both grades, with stand-alone constraints that read flat and with the partitions' Liberty
+  views, each checked both ways.
 - Release 1.0, signed off at b2693b2 (`runs/release-1.0.rst`).
 
 Open, and known limits of what was checked:
 
-- The top's frozen check in `feltre_sgc_wildcard_ports` stays open as a fault of the tool, as above, so
-  the top of 1.1 is not signed off at the release bars.
-- One partition mutant survives (the reset of `u_level1.hit_decode`). It shows only after a partition
-  reset of one cycle, which the top never sends, as `make reset-proof` shows (`runs/mutants.rst`).
-- The rtl check leaves 109 of 13,967 partition compare points on 20,000 random cycles, not a proof, all
-  in `u_level1`'s child counters.
+- The top's frozen check in `feltre_sgc_wildcard_ports` stays open as a fault of the tool
+  (`signoff/pending`). Its start is now the 1.0 top database, which sign-off's OpenROAD can't read
+  ("incompatible database schema revision 0.139 > 0.129"). A DEF that the router writes from that
+  database equals the final DEF byte for byte, which the check refuses ("frozen.start is the final
+  layout itself"), and a netlist start can't show placement. `make eco-top-unchanged` stands in, so the
+  top of 1.1 is not signed off at the release bars.
+- The top's IR drop rose from 1.09% at 1.1 to 1.53% in the grade (2.02% with the partition, against
+  3%). It is worst at the bottom of the spine next to the clock's root buffer; its cause was not traced.
+- At the release commit, `make signoff` ends with a line saying that every level passed, although a
+  SIGNOFF OPEN verdict also exits 0 and the top of 1.1 was OPEN. The line was corrected after the
+  release run (c392d09); each level's verdict is its SIGNOFF line.
+- The grade carries no spare cells, although the integration notes ask a next full build of the
+  partition to carry 64.
+- One partition mutant survives (the reset of `u_level1.hit_decode`) at both grades. It shows only after a
+  partition reset of one cycle, which the top never sends, as `make reset-proof` shows (`runs/mutants.rst`).
+- The rtl check leaves about 110 of 13,967 partition compare points on 20,000 random cycles, not a
+  proof, all in `u_level1`'s child counters (109 at 1.1, 112 in the grade).
 - DRC runs on the sign-off command's sample of windows (64 of 320 in the partition, 315 of 1,575 at the
   top).
 - SRAM timing, power and IR drop rest on the kit's typical-only SRAM model and are estimates.
-- `scan_en` needs 1.6 ns to settle over its tree, so the tester must change it only with the clocks
-  stopped (`doc/integration.rst`).
-- Placed, the design has 71,517 cells against the first estimate of 102,000. The plan takes the
-  synthesized sizes as planned, and no logic was added.
+- `scan_en` needs 1.6 ns (1.1) and 2.0 ns (grade) to settle over its tree, so the tester must change it
+  only with the clocks stopped (`doc/integration.rst`).
+- Placed, the design has 71,517 cells at 1.125 GHz and 74,925 in the grade against the first estimate
+  of 102,000. The plan takes the synthesized sizes as planned, and no logic was added.
 - The top's own logic has no placement regions, since global routing overflowed with them.
-- `make signoff-1.0` was not run on the 1.1 release build.
+- The hand-off check compares the top's worst slacks both ways, not every endpoint: endpoint by
+  endpoint, views and flat differ by up to 1.7 ps on paths that are not the worst
+  (`runs/handoff-sdc-views.rst`).
+- `make signoff-1.0` was not run on the 1.2 release build.
 
 ## Tools
 
@@ -131,17 +133,35 @@ Test command, as CI runs it (`.ci/run` installs what it needs and calls it):
 
     make ci
 
+CI runs both grades in one parallel make of five jobs at three threads each. For the 1.125 GHz grade it
+runs the model tests of 1.0 and of 1.1's patched copy; sign-off's lock, design, bench and mutants on
+`sgc_partition`, `feltre_sgc` (with coverage) and `sgc_partition_wildcard_ports`, and the lock alone on
+`feltre_sgc_wildcard_ports`; the 1.0 partition flow through global placement with its equivalence proof;
+`--early` on the placed partition and top; the floorplan and scan checks of both levels, the four-state
+reset check, the scan shift simulation and the cases of the own checks. The 1.25 GHz grade shares 1.1's
+RTL, so `sgc_partition_1250` and `feltre_sgc_1250` get the lock alone. For the grade CI places the
+partition through global placement, checks its floorplan and scan chains, proves it equal to its RTL and
+runs `--early` on it, then builds the partition's views, places the top, checks it and runs `--early` on
+the top's placed DEF. The top is judged placed rather than synthesized because its shift constraints
+name the scan flops, which exist only after the scan swap. The drop-in check's cases run as well. A clean
+clone of 2c5bb1d with an empty HOME and a bare environment passed in 565 s, beside a whole sign-off
+run (`runs/release-1.2.rst`).
+
 Main targets:
 
-- `make signoff` rebuilds both levels of 1.0 to GDS from the committed files, makes the ECO of 1.1 on
-  them, runs every own check, the sign-off command on both ECO configurations, partition first, and the
-  hand-off. It fails at the end if any step failed.
+- `make signoff` rebuilds the 1.0 layouts and the ECO of 1.1 on them, builds the 1.25 GHz grade in full,
+  runs every own check of both grades, the sign-off command on the grade's two configurations and on
+  1.1's two, each partition before its top, and the hand-off. It fails at the end if any step failed.
 - `make signoff-1.0` signs off the 1.0 configurations on the 1.0 layouts.
-- `make eco-part eco-part-gds eco-part-views` makes the ECO partition, and `make eco-top-gds` the top
-  with it; `make eco-paths` reports the rule compare path before and after.
+- `make GRADE=1250 TARGET` runs any stage or check of the grade (for example `part-gds part-views`,
+  `top-gds`, `flat-timing clock-report`, `part-check top-check`, `scan-shift xcheck`).
+- `make grade-drop-in grade-drop-in-cases` compares the grade's partition abstract and top DEF with 1.1's.
 - `make part-gds part-views` builds the 1.0 partition to GDS with its views, and `make top-gds` the top.
+- `make eco-part eco-part-gds eco-part-views` makes the ECO partition of 1.1, and `make eco-top eco-top-gds`
+  the top's database of 1.1 with it; `make eco-paths` reports the rule compare path before and after.
 - `make eco-flat-timing eco-clock-report` times both levels of 1.1 flat and writes the clock report.
-- `make handoff` writes the hand-off of 1.1 to `build/handoff/` and fails on a missed partition budget or
-  a stand-alone constraint file that does not give the flow's slacks.
+- `make handoff` writes the hand-off of 1.1 to `build/handoff/` and of the 1.25 GHz grade to
+  `build/1250/handoff/`, and fails on a missed partition budget or a stand-alone constraint file that
+  does not give the flow's slacks.
 - `make scan-shift xcheck reset-proof` run the scan shift simulation, the four-state reset check and the
   reset-length proof.
