@@ -77,7 +77,9 @@ grade in full, ran every own check of both grades and signed off the four config
 
 ``signoff run --release`` on the same build gave SIGNOFF PASS on ``sgc_partition_1250`` (28 checks)
 and ``feltre_sgc_1250`` (30 checks), so the 1.25 GHz grade is signed off at the release bars.
-The --release runs on the two 1.1 configurations of the same build had not ended when this was written.
+On 1.1 it gave SIGNOFF PASS on ``sgc_partition_wildcard_ports`` (30 checks) and SIGNOFF FAIL on
+``feltre_sgc_wildcard_ports``, whose frozen item, open as a fault of the tool, fails at the release bars;
+its other 30 checks passed.
 
 Known to be open
 ~~~~~~~~~~~~~~~~

@@ -174,7 +174,10 @@ on each grade's netlists, the drop-in check of the grade against 1.1 with its ca
 proof and the failing cases of every own check. Then sign-off ran on the four configurations, each
 partition before its top, with ``--record``, and the hand-off of both grades was written.
 
-Every figure of the grade in this record and in the README is this run's. The verdicts (excerpts in
+Every figure of the grade in this record and in the README is this run's. A first release run, at
+5654d7f, was cut off by a restart of the machine while the grade's top was in sign-off, after the grade's
+partition had passed; its build folder was lost with it, and the hand-off's constraint form changed
+after that commit (beff95e), so the release was run again from the later commit. The verdicts (excerpts in
 ``runs/reports/signoff_sgc_partition_1250.txt``, ``signoff_feltre_sgc_1250.txt``,
 ``signoff_sgc_partition_wildcard_ports_release-1.2.txt`` and
 ``signoff_feltre_sgc_wildcard_ports_release-1.2.txt``)::
@@ -242,7 +245,19 @@ the partition in 985 s and the top in 2,459 s, with every figure within the reco
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS feltre_sgc_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The --release runs on the two 1.1 configurations of the same build had not ended when this was written.
+On 1.1 the partition passed the release bars (1,018 s) and the top failed on its frozen item alone
+(2,816 s), since at the release bars an open item fails; every other check of the top of 1.1 passed,
+with its figures within the record's bounds (excerpts ``signoff_sgc_partition_wildcard_ports_release-1.2_release.txt``
+and ``signoff_feltre_sgc_wildcard_ports_release-1.2_release.txt``)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sgc_partition_wildcard_ports: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    ERROR frozen       0 of 1 items passed, 100 s
+            error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129; ... [open: tool: ...]
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL feltre_sgc_wildcard_ports (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+The top of 1.1 is therefore not signed off, at the release bars or without them.
 CI
 --
 

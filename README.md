@@ -32,7 +32,9 @@ commit beside the locked folder with an empty build folder, took 155 minutes. It
 `feltre_sgc_wildcard_ports`, whose one open item is the frozen check that sign-off's OpenROAD can't run
 (below); every own check of both grades passed, and the hand-off of both grades was written.
 `signoff run --release` on the same build passed at both levels of the grade (SIGNOFF PASS
-`sgc_partition_1250`, 28 checks, and `feltre_sgc_1250`, 30 checks). The --release runs on the two 1.1 configurations of the same build had not ended when this was written.
+`sgc_partition_1250`, 28 checks, and `feltre_sgc_1250`, 30 checks). On 1.1 it passed on the partition (`sgc_partition_wildcard_ports`, 30 checks) and failed on the top
+(`feltre_sgc_wildcard_ports`) on its frozen item alone, which the release bars do not admit open; the
+top of 1.1 is not signed off.
 
 ## Targets and results
 
