@@ -73,6 +73,7 @@ include flow/handoff_sdc.mk
 include flow/signoff.mk
 include flow/ci.mk
 include flow/grade.mk
+include flow/derivative.mk
 
 # The partition of the 1.25 GHz grade. The patched sources are made by this make, so that the parallel
 # jobs of CI, which read them too, make them once.

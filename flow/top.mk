@@ -292,20 +292,23 @@ $(FLAT_DIR)/clock_report.txt: $(FLAT_DIR)/func_$(SETUP_CORNER).summary.txt scrip
 CHECK_FLOORPLAN := openroad -python -no_init -exit flow/scripts/check_floorplan.py
 FLOORPLAN_CASES := tests/cases/floorplan
 FLOORPLAN_CASE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(FLOORPLAN_CASES)/sgc_partition.lef
+# A derivative passes its own die, ratio and pin band.
+TOP_CHECK_ARGS :=
+PART_CHECK_ARGS :=
 layer_range = --min-layer $(word 1,$(subst -, ,$(1))) --max-layer $(word 2,$(subst -, ,$(1)))
 
 top-check: $(TOP_DIR)/3_2_place_dp.odb
 	$(CHECK_FLOORPLAN) top --def $(TOP_DIR)/3_2_place_dp.def $(addprefix --lef ,$(TOP_LEF_FILES)) \
-	  $(call layer_range,$(TOP_SIGNAL_LAYERS))
+	  $(call layer_range,$(TOP_SIGNAL_LAYERS)) $(TOP_CHECK_ARGS)
 
 # The routed top too, where the check also finds any signal wire over the monitor keep-out.
 top-check-final: $(TOP_DIR)/6_final.odb
 	$(CHECK_FLOORPLAN) top --def $(TOP_DIR)/6_final.def $(addprefix --lef ,$(TOP_LEF_FILES)) \
-	  $(call layer_range,$(TOP_SIGNAL_LAYERS))
+	  $(call layer_range,$(TOP_SIGNAL_LAYERS)) $(TOP_CHECK_ARGS)
 
 part-check: $(PART_DIR)/3_1_place_gp.odb
 	$(CHECK_FLOORPLAN) partition --def $(PART_DIR)/3_1_place_gp.def $(addprefix --lef ,$(LEF_FILES)) \
-	  $(call layer_range,$(SIGNAL_LAYERS))
+	  $(call layer_range,$(SIGNAL_LAYERS)) $(PART_CHECK_ARGS)
 
 top-early: $(TOP_DIR)/3_2_place_dp.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/3_2_place_dp.def

@@ -65,8 +65,19 @@ parser.add_argument("--min-layer", required=True, help="the flow's lowest signal
 parser.add_argument("--max-layer", required=True, help="the flow's highest signal routing layer")
 parser.add_argument("--chains-not-stitched", action="store_true",
                     help="the design is placed before scan stitching, so chains are not expected yet")
+parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                    help="the frozen die of a top other than 1.0's, in um")
+parser.add_argument("--ratio", type=float, help="the recorded width-to-height ratio of that die")
+parser.add_argument("--pin-band", type=float, nargs=2, metavar=("BOTTOM", "TOP"),
+                    help="the partition's pin band above its bottom edge, where it differs from 1.0's, in um")
 args = parser.parse_args()
-target = TARGETS[args.level]
+target = dict(TARGETS[args.level])
+if args.die:
+    target["die"] = tuple(args.die)
+if args.ratio:
+    target["ratio"] = args.ratio
+if args.pin_band:
+    PIN_BAND = tuple(args.pin_band)
 
 for path in args.lef + [args.def_file]:
     if not os.path.isfile(path):
@@ -132,7 +143,7 @@ if args.level == "partition":
     wrong = [name for name, box in pins if box[0] - die[0] > EDGE_TOLERANCE
              or not (PIN_BAND[0] <= box[1] - die[1] and box[3] - die[1] <= PIN_BAND[1])]
     report(pins and not wrong, "pin_side",
-           f"{len(pins)} pins, {len(wrong)} off the west edge band {PIN_BAND[0]:.0f}-{PIN_BAND[1]:.0f} um {' '.join(wrong[:5])}")
+           f"{len(pins)} pins, {len(wrong)} off the west edge band {PIN_BAND[0]:g}-{PIN_BAND[1]:g} um {' '.join(wrong[:5])}")
 
     # pins below the SRAM row
     sram_bottom = min((rect(inst.getBBox())[1] for inst in srams), default=die[1])
@@ -147,6 +158,9 @@ if args.level == "top":
     size = (die[2] - die[0], die[3] - die[1])
     report(all(abs(a - b) <= DIE_TOLERANCE for a, b in zip(size, target["die"])), "die",
            f"{size[0]:.3f} x {size[1]:.3f} um, frozen at {target['die'][0]} x {target['die'][1]}")
+    if "ratio" in target:
+        ratio = size[0] / size[1]
+        report(round(ratio, 2) == target["ratio"], "die_ratio", f"{ratio:.3f}, recorded {target['ratio']:.2f}")
 
     # orientation and pins facing the spine
     for inst in partitions:

@@ -79,9 +79,20 @@ def main():
     # counted as their measured share of the core area, since tapcell leaves many rows without them.
     margin = float(setting("CORE_MARGIN"))
     die_width = snap_up(row_width + 2 * margin, float(setting("DIE_STEP_X")))
+
+    # An outline set wider than the row, to give the die its shape, widens the channels evenly.
+    if os.environ.get("FIXED_DIE_WIDTH"):
+        fixed_width = float(os.environ["FIXED_DIE_WIDTH"])
+        if fixed_width < die_width:
+            sys.exit(f"floorplan: the SRAM row needs {die_width} um, wider than the fixed {fixed_width} um")
+        channels = row.count("channel")
+        channel = math.floor((channel + (fixed_width - 2 * margin - row_width) / channels) * 1000) / 1000
+        row_width = sum(channel if item == "channel" else roles[item.split(":")[0]]["width"] for item in row)
+        die_width = fixed_width
     core_width = die_width - 2 * margin
     macro_area = sum(macro["width"] * macro["height"] for macro in design["macros"])
-    placed_cells = (cell_area + scan_growth) * (1 + float(setting("PLACEMENT_GROWTH_PCT")) / 100)
+    growth = float(setting("PLACEMENT_GROWTH_PCT")) + float(os.environ.get("SPARE_AREA_PCT", "0"))
+    placed_cells = (cell_area + scan_growth) * (1 + growth / 100)
     utilization = float(setting("UTILIZATION_PCT")) / 100
     tap_share = float(setting("TAP_AREA_PCT")) / 100
     core_height = (placed_cells + macro_area) / (utilization - tap_share) / core_width
@@ -136,6 +147,7 @@ def main():
         "core": [round(value, 4) for value in core],
         "height_for_utilization": round(core_height + 2 * margin, 3),
         "pin_band": [band_bottom, band_top],
+        "sram_channel": channel,
         "cell_area_um2": round(cell_area, 1),
         "scan_growth_um2": round(scan_growth, 1),
         "placed_cell_estimate_um2": round(placed_cells, 1),

@@ -1,0 +1,78 @@
+# TWO-RULE DERIVATIVE
+# RULES_PER_LEAF at 2: one leaf SRAM in each partition, eight in all, in an outline of its own. Its sources
+# are the patched copy of release 1.1 with the patches in derivative/r2, and its cases are made again
+# from its own model. `make GRADE=r2 TARGET` runs any stage or check of either level under build/r2.
+DERIVATIVE := r2
+DERIVATIVE_DIR := $(BUILD)/$(DERIVATIVE)
+DERIVATIVE_SRC := $(DERIVATIVE_DIR)/src
+DERIVATIVE_STAMPS := $(DERIVATIVE_DIR)/stamps
+DERIVATIVE_PATCHES := $(sort $(wildcard derivative/$(DERIVATIVE)/*.patch))
+DERIVATIVE_MAKE := $(MAKE) GRADE=$(DERIVATIVE)
+
+.PHONY: derivative-sources
+
+derivative-sources: $(DERIVATIVE_SRC)/patched
+
+# SOURCES
+$(DERIVATIVE_STAMPS)/sources: $(ECO_SRC)/patched FORCE
+	@mkdir -p $(DERIVATIVE_STAMPS)
+	@$(STAMP) $@ $(DERIVATIVE_PATCHES) $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
+
+$(DERIVATIVE_SRC)/patched: $(DERIVATIVE_STAMPS)/sources
+	rm -rf $(DERIVATIVE_SRC)
+	mkdir -p $(DERIVATIVE_SRC)
+	cd $(ECO_SRC) && cp -r --parents $(ECO_COPIED) $(abspath $(DERIVATIVE_SRC))/
+	find $(DERIVATIVE_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	$(foreach patch,$(DERIVATIVE_PATCHES),patch -p1 --no-backup-if-mismatch -s -d $(DERIVATIVE_SRC) < $(patch);)
+	rm -f $(DERIVATIVE_SRC)/tests/cases/*.hex
+	$(PYTHON) $(DERIVATIVE_SRC)/tests/cases/make_cases.py --out $(DERIVATIVE_SRC)/tests/cases \
+	  > $(DERIVATIVE_DIR)/cases.log
+	touch $@
+
+ifeq ($(GRADE),$(DERIVATIVE))
+
+$(PART_STAMPS)/synth $(TOP_STAMPS)/synth: $(DERIVATIVE_SRC)/patched
+SIM_RTL := $(DERIVATIVE_SRC)/rtl
+
+# FLOORPLAN
+# One leaf SRAM, beside the rule match at the east end of the row. The outline is wider than the row, so
+# that the die comes out at 1.29, and its channels widen to 9.1 um. It was frozen at the first global
+# placement, which measured 52.9%. The pin band starts lower, so that
+# the pins keep four M4 tracks apart under the shorter row. The spares are 1% of the cell area.
+export SRAM_ROW := channel level1:MX level2:R180 channel level3:MX level4:R180 channel \
+  level5:MX level6:R180 channel level7:MX leaf0:R180 channel
+export FIXED_DIE_WIDTH := 181.44
+export FIXED_DIE_HEIGHT := 147.96
+export SPARE_AREA_PCT := 1.0
+export PIN_BAND_BOTTOM := 3.5
+FLOORPLAN_SETTINGS += FIXED_DIE_WIDTH FIXED_DIE_HEIGHT SPARE_AREA_PCT
+PART_CHECK_ARGS := --pin-band $(PIN_BAND_BOTTOM) 70
+
+# TOP
+export TOP_DIE := 424.88 328.68
+TOP_CHECK_ARGS := --die $(TOP_DIE) --ratio 1.29 --pin-band $(PIN_BAND_BOTTOM) 70
+
+endif
+
+# SRAM ROW CASES
+# The floorplan must stop on a partition netlist whose SRAMs differ from the row it plans: with the
+# derivative's settings, a netlist of nine SRAMs fails and one of eight passes.
+SRAM_ROW_CASES := tests/cases/sram_row
+SRAM_ROW_OUT := $(DERIVATIVE_DIR)/sram_row_cases
+
+.PHONY: sram-row-cases derivative-sram-row-cases
+
+derivative-sram-row-cases:
+	$(DERIVATIVE_MAKE) sram-row-cases
+
+sram-row-cases:
+	@mkdir -p $(SRAM_ROW_OUT)
+	$(PYTHON) flow/scripts/partition_floorplan.py $(SRAM_ROW_CASES)/eight_srams.txt --outline $(SRAM_ROW_OUT)/outline.tcl \
+	  --macros $(SRAM_ROW_OUT)/macros.tcl --summary $(SRAM_ROW_OUT)/summary.json
+	status=0; \
+	$(PYTHON) flow/scripts/partition_floorplan.py $(SRAM_ROW_CASES)/nine_srams.txt --outline $(SRAM_ROW_OUT)/outline.tcl \
+	  --macros $(SRAM_ROW_OUT)/macros.tcl --summary $(SRAM_ROW_OUT)/summary.json > $(SRAM_ROW_OUT)/nine.log 2>&1 \
+	  || status=$$?; \
+	{ [ $$status = 1 ] && grep -q "the SRAM row plans" $(SRAM_ROW_OUT)/nine.log; } \
+	  || { cat $(SRAM_ROW_OUT)/nine.log; echo "nine_srams: the floorplan should stop"; exit 1; }
+	@echo "nine_srams: the floorplan stops as expected"
