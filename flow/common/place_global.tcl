@@ -3,6 +3,7 @@ source flow/common/checks.tcl
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+if {[info exists ::env(SPARE_CELLS)]} { source flow/common/spares.tcl }
 
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl

@@ -9,6 +9,7 @@ set_clock_transition $::env(TOP_IDEAL_CLOCK_SLEW) [all_clocks]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
+if {[info exists ::env(SPARE_CELLS)]} { source flow/common/spares.tcl }
 
 # SCAN CHAINS
 source flow/top/scan_stitch.tcl
