@@ -50,7 +50,8 @@
       "build/r2/src/tests/cases/ring_frames.hex",
       "build/r2/src/tests/cases/ring_reset.hex",
       "build/r2/src/tests/cases/counts.hex",
-      "build/r2/src/tests/cases/wildcard_ports.hex"
+      "build/r2/src/tests/cases/wildcard_ports.hex",
+      "build/r2/src/tests/cases/leaf_half1.hex"
     ],
     "seconds": 40,
     "instance": "dut.u_part0",
@@ -58,7 +59,7 @@
       "+test=workload",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=write_order",
+      "+test=write_order +then=leaf_half1",
       "+test=parity",
       "+test=edges",
       "+test=ring_frames",
