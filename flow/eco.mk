@@ -117,6 +117,7 @@ $(ECO_PATHS)/compare_path.txt: $(foreach run,$(ECO_PATH_RUNS),$(ECO_PATHS)/$(run
 .PHONY: eco-part-checks
 eco-part-checks: $(ECO_PART_DIR)/6_final.odb
 	$(PYTHON) flow/scripts/hold_share.py $(ECO_PART_REPORTS)/6_final.cells.tsv --hold-cells '$(HOLD_CELL_NAMES)' \
+	  --delay-masters '$(HOLD_DELAY_MASTERS)' --not-hold '$(HOLD_EXEMPT_NAMES)' \
 	  --max-pct $(MAX_HOLD_SHARE_PCT) --json $(ECO_PART_REPORTS)/6_final.hold_share.json
 	$(PYTHON) flow/scripts/netlist_cell_counts.py $(ECO_PART_DIR)/6_final.v --json $(ECO_PART_REPORTS)/6_final.cells.json \
 	  --max-slvt-pct $(MAX_SLVT_PCT)
@@ -224,7 +225,7 @@ $(ECO_TOP_REPORTS)/layout.png: $(ECO_TOP_DIR)/6_final.gds flow/scripts/top_image
 	  -r flow/scripts/top_image.py,$(ECO_TOP_DIR)/logs/layout_image.log)
 
 $(foreach run,$(FLAT_RUNS),$(ECO_FLAT_DIR)/$(run).summary.txt): $(ECO_FLAT_DIR)/%.summary.txt: $(TOP_DIR)/6_final.odb \
-  $(ECO_PART_DIR)/6_final.odb scripts/flat_timing.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+  $(ECO_PART_DIR)/6_final.odb scripts/flat_timing.tcl scripts/annotation.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 	@mkdir -p $(ECO_FLAT_DIR)
 	$(call run_logged,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_SETUP_CORNER=$(SETUP_CORNER) FLAT_LIBS="$(LIBS_$(word 2,$(subst _, ,$*)))" \

@@ -65,7 +65,7 @@ HANDOFF_TABLES := $(foreach level,partition flat,$(foreach mode,$(HANDOFF_MODES)
 handoff_word = $(word $(1),$(subst _, ,$(2)))
 handoff_sdc = constraints/$(if $(filter flat,$(1)),$(TOP_DESIGN),$(PART_DESIGN)).$(2).sdc
 
-$(HANDOFF_TABLES): $(HANDOFF_WORK)/%.tsv: $(TOP_DIR)/6_final.odb $(HANDOFF_PART_DIR)/6_final.odb scripts/partition_budgets.tcl \
+$(HANDOFF_TABLES): $(HANDOFF_WORK)/%.tsv: $(TOP_DIR)/6_final.odb $(HANDOFF_PART_DIR)/6_final.odb scripts/partition_budgets.tcl scripts/annotation.tcl \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP_DESIGN).$(mode).sdc constraints/$(PART_DESIGN).$(mode).sdc)
 	@mkdir -p $(HANDOFF_WORK)
 	$(call run_logged,BUDGET_LEVEL=$(call handoff_word,1,$*) BUDGET_MODE=$(call handoff_word,2,$*) \

@@ -56,12 +56,12 @@ sdc_generate = $(call run_logged,$(call sdc_env,$(1)) SDC_LEVEL=$(1) SDC_MODE=$(
   SDC_FIGURES=$(@:.sdc=.committed.txt) SDC_DELAYS=$(@:.sdc=.committed.delays) \
   sta -no_splash -exit scripts/standalone_sdc.tcl,$(@:.sdc=.log))
 
-$(SDC_PART_FILES): $(SDC_OUT)/$(PART).%.sdc: scripts/standalone_sdc.tcl $(SDC_PART_LAYOUT) \
+$(SDC_PART_FILES): $(SDC_OUT)/$(PART).%.sdc: scripts/standalone_sdc.tcl scripts/annotation.tcl $(SDC_PART_LAYOUT) \
   $(foreach mode,$(SDC_MODES),$(SDC_PART_STEM).$(mode).sdc)
 	@mkdir -p $(SDC_OUT)
 	$(call sdc_generate,partition,$*,$(SDC_PART_STEM).$(call sdc_word,1,$*).sdc)
 
-$(SDC_TOP_FILES): $(SDC_OUT)/$(TOP).%.sdc: scripts/standalone_sdc.tcl $(SDC_PART_LAYOUT) $(SDC_TOP_LAYOUT) \
+$(SDC_TOP_FILES): $(SDC_OUT)/$(TOP).%.sdc: scripts/standalone_sdc.tcl scripts/annotation.tcl $(SDC_PART_LAYOUT) $(SDC_TOP_LAYOUT) \
   $(foreach mode,$(SDC_MODES),$(SDC_TOP_STEM).$(mode).sdc)
 	@mkdir -p $(SDC_OUT)
 	$(call sdc_generate,flat,$*,$(SDC_TOP_STEM).$(call sdc_word,1,$*).sdc)
@@ -87,12 +87,12 @@ sdc_check = $(call sdc_env,$(1)) CHECK_LEVEL=$(1) CHECK_MODE=$(call sdc_word,1,$
   CHECK_TOLERANCE_PS=$(SDC_TOLERANCE_PS) CHECK_OUT=$(strip $(6)) sta -no_splash -exit scripts/check_standalone_sdc.tcl
 
 $(SDC_PART_CHECKS): $(SDC_OUT)/$(PART).%.check.txt: $(SDC_OUT)/$(PART).%.sdc $(SDC_OUT)/$(PART).%.committed.txt \
-  $(SDC_OUT)/$(PART).%.committed.delays scripts/check_standalone_sdc.tcl
+  $(SDC_OUT)/$(PART).%.committed.delays scripts/check_standalone_sdc.tcl scripts/annotation.tcl
 	$(call run_logged,$(call sdc_check,partition,$*,$<,$(SDC_OUT)/$(PART).$*.committed.txt,\
 	  $(SDC_OUT)/$(PART).$*.committed.delays,$@),$(@:.txt=.log))
 
 $(SDC_TOP_CHECKS): $(SDC_OUT)/$(TOP).%.check.txt: $(SDC_OUT)/$(TOP).%.sdc $(SDC_OUT)/$(TOP).%.committed.delays \
-  scripts/check_standalone_sdc.tcl $(foreach run,$(FLAT_RUNS),$(SDC_FLAT_DIR)/$(run).summary.txt)
+  scripts/check_standalone_sdc.tcl scripts/annotation.tcl $(foreach run,$(FLAT_RUNS),$(SDC_FLAT_DIR)/$(run).summary.txt)
 	$(call run_logged,$(call sdc_check,flat,$*,$<,$(SDC_FLAT_DIR)/$(subst .,_,$*).summary.txt,\
 	  $(SDC_OUT)/$(TOP).$*.committed.delays,$@),$(@:.txt=.log))
 

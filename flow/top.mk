@@ -234,6 +234,7 @@ $(TOP_DIR)/6_final.odb: $(TOP_STAMPS)/final
 	  OUT_NETLIST=$(TOP_DIR)/6_final.v OUT_SPEF=$(TOP_DIR)/6_final.spef \
 	  $(call router_run,flow/top/finish.tcl),$(TOP_LOGS)/6_final.log)
 	$(PYTHON) flow/scripts/hold_share.py $(TOP_REPORTS)/6_final.cells.tsv --hold-cells '$(HOLD_CELL_NAMES)' \
+	  --delay-masters '$(HOLD_DELAY_MASTERS)' --not-hold '$(HOLD_EXEMPT_NAMES)' \
 	  --max-pct $(MAX_HOLD_SHARE_PCT) --json $(TOP_REPORTS)/6_final.hold_share.json
 	$(PYTHON) flow/scripts/netlist_cell_counts.py $(TOP_DIR)/6_final.v --json $(TOP_REPORTS)/6_final.cells.json \
 	  --max-slvt-pct $(MAX_SLVT_PCT)
@@ -274,7 +275,7 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).summary.txt)
 clock-report: $(FLAT_DIR)/clock_report.txt
 
 $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).summary.txt): $(FLAT_DIR)/%.summary.txt: $(TOP_DIR)/6_final.odb \
-  $(PART_DIR)/6_final.odb scripts/flat_timing.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
+  $(PART_DIR)/6_final.odb scripts/flat_timing.tcl scripts/annotation.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
 	@mkdir -p $(FLAT_DIR)
 	$(call run_logged,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_SETUP_CORNER=$(SETUP_CORNER) FLAT_LIBS="$(LIBS_$(word 2,$(subst _, ,$*)))" \
@@ -285,6 +286,12 @@ $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).summary.txt): $(FLAT_DIR)/%.summar
 $(FLAT_DIR)/clock_report.txt: $(FLAT_DIR)/func_$(SETUP_CORNER).summary.txt scripts/clock_report.py
 	$(PYTHON) scripts/clock_report.py $(FLAT_DIR)/clock_arrivals.tsv --def $(TOP_DIR)/6_final.def --report $@ \
 	  --handoff $(FLAT_DIR)/clock_handoff.tsv
+
+# ANNOTATION CASE
+# The count of drivers without parasitics keeps every loaded driver and leaves out open outputs.
+.PHONY: annotation-cases
+annotation-cases:
+	CASE_LIBS="$(LIBS_SS)" sta -no_splash -exit tests/cases/annotation/check.tcl
 
 # FLOORPLAN AND SCAN CHECKS
 # The check reads a level's placed DEF with the flow's layer settings. Each bad case under

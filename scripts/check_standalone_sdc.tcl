@@ -2,6 +2,7 @@ proc fail {message} {
     puts "check_standalone_sdc: FAIL $message"
     exit 1
 }
+source scripts/annotation.tcl
 
 # INPUTS
 # From the environment. CHECK_SDC is a stand-alone constraint file of CHECK_MODE at CHECK_CORNER, read
@@ -214,9 +215,8 @@ if {[info commands at_mean_arrival] ne "" || [info commands mean_clock_arrival] 
 }
 set_propagated_clock [all_clocks]
 
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    fail "$label: no parasitic annotation report"
+if {[catch {unannotated_drivers} unannotated]} {
+    fail "$label: $unannotated"
 }
 if {$unannotated > 0} {
     fail "$label: $unannotated drivers without parasitics"

@@ -2,6 +2,7 @@ proc fail {message} {
     puts stderr "flat_timing: $message"
     exit 1
 }
+source scripts/annotation.tcl
 
 # INPUTS
 # From the environment. FLAT_OUT is the folder of the reports.
@@ -60,9 +61,8 @@ if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
 set_propagated_clock [all_clocks]
 
 # Every net with a driver and a load must have parasitics from one of the files.
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    fail "no parasitic annotation report"
+if {[catch {unannotated_drivers} unannotated]} {
+    fail $unannotated
 }
 if {$unannotated > 0} {
     report_parasitic_annotation -report_unannotated

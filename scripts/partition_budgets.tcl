@@ -2,6 +2,7 @@ proc fail {message} {
     puts stderr "partition_budgets: $message"
     exit 1
 }
+source scripts/annotation.tcl
 
 # INPUTS
 # From the environment. BUDGET_LEVEL is partition (the partition alone, under its own constraints) or
@@ -92,9 +93,8 @@ if {[get_clocks -quiet $clock_name] eq ""} {
     fail "no clock $clock_name in $::env(BUDGET_SDC)"
 }
 
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    fail "no parasitic annotation report"
+if {[catch {unannotated_drivers} unannotated]} {
+    fail $unannotated
 }
 if {$unannotated > 0} {
     fail "$unannotated drivers without parasitics"

@@ -2,6 +2,7 @@ proc fail {message} {
     puts stderr "standalone_sdc: $message"
     exit 1
 }
+source scripts/annotation.tcl
 
 # INPUTS
 # From the environment. SDC_LEVEL is partition (the partition alone) or flat (both levels linked at the
@@ -107,9 +108,8 @@ if {[catch {read_sdc $sdc_in} message]} {
 }
 set_propagated_clock [all_clocks]
 
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    fail "no parasitic annotation report"
+if {[catch {unannotated_drivers} unannotated]} {
+    fail $unannotated
 }
 if {$unannotated > 0} {
     fail "$unannotated drivers without parasitics"

@@ -104,7 +104,10 @@ export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_
 FILL_SETTINGS := FILL_CELLS TAP_CELL
 
 # HOLD CELLS
-# Hold repair names its cells hold*, and the write-data delay cells are named write_data_hold*.
+# Hold repair names its cells hold*, and the write-data delay cells are named write_data_hold*. A delay
+# cell counts whatever its name, since repair can turn a port buffer into one. Spares never count.
 export HOLD_CELL_NAMES := ^(write_data_)?hold
+export HOLD_DELAY_MASTERS := ^HB[0-9]
+export HOLD_EXEMPT_NAMES := ^spare_
 export MAX_HOLD_SHARE_PCT := 10
-HOLD_SHARE_SETTINGS := HOLD_CELL_NAMES MAX_HOLD_SHARE_PCT
+HOLD_SHARE_SETTINGS := HOLD_CELL_NAMES HOLD_DELAY_MASTERS HOLD_EXEMPT_NAMES MAX_HOLD_SHARE_PCT

@@ -155,6 +155,7 @@ $(PART_DIR)/6_final.odb: $(PART_STAMPS)/final
 	  OUT_DEF=$(PART_DIR)/6_final.def OUT_NETLIST=$(PART_DIR)/6_final.v OUT_SPEF=$(PART_DIR)/6_final.spef \
 	  $(call router_run,flow/common/finish.tcl),$(PART_LOGS)/6_final.log)
 	$(PYTHON) flow/scripts/hold_share.py $(PART_REPORTS)/6_final.cells.tsv --hold-cells '$(HOLD_CELL_NAMES)' \
+	  --delay-masters '$(HOLD_DELAY_MASTERS)' --not-hold '$(HOLD_EXEMPT_NAMES)' \
 	  --max-pct $(MAX_HOLD_SHARE_PCT) --json $(PART_REPORTS)/6_final.hold_share.json
 	$(PYTHON) flow/scripts/netlist_cell_counts.py $(PART_DIR)/6_final.v --json $(PART_REPORTS)/6_final.cells.json \
 	  --max-slvt-pct $(MAX_SLVT_PCT)
@@ -227,9 +228,11 @@ HOLD_SHARE_CASES := tests/cases/hold_share
 
 hold-share-cases:
 	$(PYTHON) flow/scripts/hold_share.py $(HOLD_SHARE_CASES)/within_limit.tsv --hold-cells '$(HOLD_CELL_NAMES)' \
+	  --delay-masters '$(HOLD_DELAY_MASTERS)' --not-hold '$(HOLD_EXEMPT_NAMES)' \
 	  --max-pct $(MAX_HOLD_SHARE_PCT)
-	$(foreach case,over_limit malformed,! $(PYTHON) flow/scripts/hold_share.py $(HOLD_SHARE_CASES)/$(case).tsv \
-	  --hold-cells '$(HOLD_CELL_NAMES)' --max-pct $(MAX_HOLD_SHARE_PCT) && echo "$(case): failed as it must";)
+	$(foreach case,over_limit malformed delay_masters,! $(PYTHON) flow/scripts/hold_share.py $(HOLD_SHARE_CASES)/$(case).tsv \
+	  --hold-cells '$(HOLD_CELL_NAMES)' --delay-masters '$(HOLD_DELAY_MASTERS)' \
+	  --not-hold '$(HOLD_EXEMPT_NAMES)' --max-pct $(MAX_HOLD_SHARE_PCT) && echo "$(case): failed as it must";)
 
 # CELLS IN THE SRAM CHANNELS
 # Cells and hold cells in each channel of the SRAM row, and at the mouth of the first one.

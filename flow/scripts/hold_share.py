@@ -26,6 +26,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cells", help="cell table of a stage: instance, master, kind and area")
     parser.add_argument("--hold-cells", required=True, help="regular expression for the names of hold cells")
+    parser.add_argument("--delay-masters", help="regular expression for delay cell masters, which count as hold "
+                        "cells whatever their names, since repair can turn any buffer into one")
+    parser.add_argument("--not-hold", help="regular expression for the names of cells that never count, the spares")
     parser.add_argument("--max-pct", type=float, required=True)
     parser.add_argument("--json")
     args = parser.parse_args()
@@ -36,7 +39,10 @@ def main():
     cell_area = sum(area for _, _, _, area in cells)
     if cell_area <= 0:
         sys.exit(f"hold_share: {args.cells} holds no standard cells")
-    hold = [cell for cell in cells if names.search(cell[0])]
+    delays = re.compile(args.delay_masters) if args.delay_masters else None
+    exempt = re.compile(args.not_hold) if args.not_hold else None
+    hold = [cell for cell in cells if (names.search(cell[0]) or (delays and delays.search(cell[1])))
+            and not (exempt and exempt.search(cell[0]))]
     if not hold:
         sys.exit(f"hold_share: no cell in {args.cells} is named as a hold cell ({args.hold_cells})")
     hold_area = sum(area for _, _, _, area in hold)

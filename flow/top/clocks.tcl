@@ -197,8 +197,11 @@ proc pad_registers {taps target} {
 proc trim_registers {taps target} {
     dict for {root loads} [register_groups $taps] {
         if {abs([mean_arrival $loads] - $target) <= $::env(TOP_CLOCK_TRIM_TOLERANCE)} continue
-        if {[string match *_pad_* [[driver $root] getName]]} {
-            trim_cell [driver $root] $::env(TOP_CLOCK_TRIM_CELLS) $loads $target
+
+        # A tap on a clock port's own net has no pad to trim.
+        set output [[$root getNet] getFirstOutput]
+        if {$output ne "NULL" && [string match *_pad_* [[$output getInst] getName]]} {
+            trim_cell [$output getInst] $::env(TOP_CLOCK_TRIM_CELLS) $loads $target
         }
     }
 }
