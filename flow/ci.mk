@@ -8,7 +8,8 @@ CI_GRADE_BUILD := $(BUILD)/1250
 
 .PHONY: ci ci-jobs ci-model ci-lock ci-bench-partition ci-bench-top ci-bench-eco ci-release-flow \
   ci-release-early-partition ci-release-early-top ci-sim ci-cases ci-standalone-cases ci-grade-top \
-  ci-grade-early-partition ci-grade-early-top
+  ci-grade-early-partition ci-grade-early-top ci-bench-derivative ci-derivative-flow ci-derivative-top \
+  ci-derivative-early-partition ci-derivative-early-top
 
 # No Python writes byte code into the sources during the run. It would change the stamp of the ECO's
 # patched copy, which the grade's makes would then make again under the running jobs.
@@ -17,17 +18,19 @@ ci:
 	@echo "ci: every step passed"
 
 # Longest chains first
-ci-jobs: ci-grade-early-top ci-cases ci-bench-top ci-bench-partition ci-bench-eco ci-release-early-top \
-  ci-grade-early-partition ci-release-early-partition ci-release-flow ci-lock ci-model ci-standalone-cases
+ci-jobs: ci-grade-early-top ci-derivative-early-top ci-cases ci-bench-top ci-bench-partition ci-bench-eco \
+  ci-bench-derivative ci-release-early-top ci-grade-early-partition ci-derivative-early-partition \
+  ci-release-early-partition ci-release-flow ci-lock ci-model ci-standalone-cases
 
 # MODEL
-ci-model: eco-sources
+ci-model: eco-sources derivative-sources
 	$(PYTHON) -m pytest -q -p no:cacheprovider model tests/cases
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/model $(ECO_SRC)/tests/cases
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(DERIVATIVE_SRC)/model $(DERIVATIVE_SRC)/tests/cases
 
 # RTL SETS
-# Design, bench and mutants once for each RTL set: that of 1.0, and the ECO's patched copy of it, which
-# the 1.25 GHz grade builds too. The other configurations get the lock alone.
+# Design, bench and mutants once for each RTL set: that of 1.0, the ECO's patched copy of it, which
+# the 1.25 GHz grade builds too, and the derivative's. The other configurations get the lock alone.
 ci-bench-partition: eco-sources
 	signoff run signoff/sgc_partition.toml --only lock,design,bench,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/sgc_partition
@@ -40,7 +43,13 @@ ci-bench-eco: eco-sources
 	signoff run signoff/sgc_partition_$(ECO).toml --only lock,design,bench,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/sgc_partition_$(ECO)
 
-ci-lock: eco-sources
+ci-bench-derivative: derivative-sources
+	signoff run signoff/sgc_partition_$(DERIVATIVE).toml --only lock,design,bench,mutants -j $(CI_THREADS) \
+	  --out $(CI_OUT)/sgc_partition_$(DERIVATIVE)
+
+ci-lock: eco-sources derivative-sources
+	signoff run signoff/feltre_sgc_$(DERIVATIVE).toml --only lock -j $(CI_THREADS) \
+	  --out $(CI_OUT)/feltre_sgc_$(DERIVATIVE).lock
 	signoff run signoff/feltre_sgc_$(ECO).toml --only lock -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_$(ECO).lock
 	signoff run signoff/sgc_partition_1250.toml --only lock -j $(CI_THREADS) --out $(CI_OUT)/sgc_partition_1250.lock
 	signoff run signoff/feltre_sgc_1250.toml --only lock -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_1250.lock
@@ -60,6 +69,25 @@ ci-grade-early-partition: ci-flow
 ci-grade-early-top: ci-grade-top
 	signoff run signoff/feltre_sgc_1250.toml --early $(CI_GRADE_BUILD)/$(TOP)/3_2_place_dp.def \
 	  -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_1250.early
+
+# TWO-RULE DERIVATIVE
+# Its partition is placed, checked and proved equal to its RTL, and judged early. Its top is placed on the
+# partition's views, which need the routed partition, and judged early on its placed DEF like the grade's.
+CI_DERIVATIVE_BUILD = $(BUILD)/$(DERIVATIVE)
+
+ci-derivative-flow: derivative-sources
+	$(DERIVATIVE_MAKE) part-place-global part-check part-equiv
+
+ci-derivative-top: ci-derivative-flow
+	$(DERIVATIVE_MAKE) top-place top-check
+
+ci-derivative-early-partition: ci-derivative-flow
+	signoff run signoff/sgc_partition_$(DERIVATIVE).toml --early $(CI_DERIVATIVE_BUILD)/$(PART)/3_1_place_gp.def \
+	  -j $(CI_THREADS) --out $(CI_OUT)/sgc_partition_$(DERIVATIVE).early
+
+ci-derivative-early-top: ci-derivative-top
+	signoff run signoff/feltre_sgc_$(DERIVATIVE).toml --early $(CI_DERIVATIVE_BUILD)/$(TOP)/3_2_place_dp.def \
+	  -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_$(DERIVATIVE).early
 
 # 1.0 LAYOUTS
 # The simulations and the cases run on the partition and the placed top of 1.0, which the cases were
@@ -82,4 +110,5 @@ ci-sim: top-place
 ci-cases: ci-sim
 	$(MAKE) scan-cases xcheck-cases
 
-ci-standalone-cases: floorplan-cases hold-share-cases unit-sizes-cases reset-proof handoff-cases grade-drop-in-cases
+ci-standalone-cases: floorplan-cases hold-share-cases unit-sizes-cases reset-proof handoff-cases grade-drop-in-cases \
+  derivative-sram-row-cases spares-cases annotation-cases
