@@ -133,3 +133,109 @@ level of every partition (run *Mutants*).
 
 Later changes to the architecture get the same review before they land, and
 their findings are added to this table.
+
+
+Two-rule derivative
+-------------------
+
+The plan of the two-rule derivative (*Feltre-SGC plan*, section Two-rule
+derivative) was reviewed before its layouts were signed off, against the
+requirements and that plan alone, by working its areas, pin counts, die,
+clock arrivals, budgets and spare cells through with the figures of its first
+build (source: Design review of the two-rule derivative). Each finding and its
+fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - A table built for four rules per leaf loses rules 2 and 3 on the
+       derivative without any error: a leaf half 1 write is accepted on the
+       ring and changes nothing, so a lookup that 1.1 answers with rule 2
+       (action 7) is answered by rule 0 (action 3). Nothing on the ring
+       tells the two parts apart.
+     - serious
+     - The RTL stays 1.1's with the parameter alone changed. The plan, the
+       interface and the integration notes state the two-rule function (half
+       1 writes dropped, rule number 0 or 1) and that the chip's software
+       must know the part and load two-rule leaves.
+     - bench run write_order with the derivative's case leaf_half1, which
+       fails on a design that writes half 1 into the leaf SRAM
+   * - 14
+     - The derivative's limits carry no die area goal, so sign-off would
+       pass any die.
+     - moderate
+     - The die and its ratio are held by the project's top check at the
+       recorded outline (424.88 × 328.68 um, 1.29) until the goal is added
+       to the specification's limits after this release.
+     - ``make GRADE=r2 top-check``, with floorplan cases that fail on a
+       wrong die and a wrong ratio
+   * - 15
+     - A metal-only change on a spare register as first planned could not
+       pass sign-off: its output is QN alone, it has no reset, there were no
+       ``ring_clk`` registers for a ring-side change, no delay cells for the
+       hold of new short paths, and dont_touch on the spare gates refuses
+       new connections.
+     - moderate
+     - Spare BUFx2 and HB1xp67 cells at both levels and four ``ring_clk``
+       spare registers at the top. The plan's ECO rules take QN through a
+       spare inverter or the next gate, put the reset term into D, take a
+       ``ring_clk`` register for the ring side and clear dont_touch on the
+       gate and its tie net first.
+     - spare lists of both levels (``make GRADE=r2 part-spares top-spares``)
+   * - 16
+     - Spares placed before the incremental placement that follows the
+       scan stitch would be pulled together and moved.
+     - minor
+     - Spares are placed FIRM at legal sites in their clusters.
+     - spare lists on the routed layouts, which hold every cluster's place
+   * - 17
+     - At two rules, bit 1 of ``rsp_rule`` is always 0, which neither the
+       interface nor the plan said.
+     - minor
+     - Stated in the interface and the plan.
+     - sign-off's structure check of both levels
+   * - 18
+     - The 1% of spare cells had no derivation and contradicted the
+       integration notes (64 gates, no spare register).
+     - minor
+     - The plan derives the counts by kind from release 1.1's ECO, and the
+       integration notes describe the derivative's spares.
+     - spare lists against the settings
+   * - 19
+     - The pin band check of the derivative ran to 70 um, so a pin up to the
+       SRAM row's edge passed, against the planned 2 um clearance. Some plan
+       figures were wrong (the cell ceilings, 1.1's cell total, the top's
+       signal pin count).
+     - minor
+     - The check's band ends at 60.832 um at both levels, and the figures
+       are corrected.
+     - ``make GRADE=r2 part-check top-check``, floorplan case with a band
+       that the pins miss
+   * - 20
+     - The hold-cell share counted cells by name alone, and missed port
+       buffers that repair had turned into delay cells (2.43% in place of
+       2.04% in the derivative's first partition).
+     - minor
+     - Every delay cell counts whatever its name, spares aside, at every
+       level and configuration.
+     - hold share case delay_masters, which fails on the count by name
+
+The review found no fault in the utilization at 53% (53.0% from the area
+table, 52.9% measured without spares), the outline and die arithmetic, the
+SRAM row filling the core width, the 297 pins on M4 tracks in their band, the
+pins' clearance of the monitor keep-out (23.6 um below it and 49.5 um above
+it), the 11.976 um channel, the top pins within the spine, the ring order,
+the SRAM clock leads (24.7 to 32.4 ps), the flat insertion and skew against
+their limits, the hold of the SRAM pins, the RTL's handling of leaf half 1
+writes, the effect of a spare register's unknown state on the four-state
+check and equivalence, or the scan grouping of the spares. It also found that
+the partition clock pins of the first top build spread 9.4 ps apart flat,
+against 3.8 ps at 1.1, within every limit, and this is recorded in the
+derivative's run records.

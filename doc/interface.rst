@@ -217,6 +217,9 @@ Rule match
 When the walk ends with a leaf hit at address ``L``, the leaf word at ``L`` is
 read. It holds ``RULES_PER_LEAF`` rules (planned 4, allowed 2 to 4). Rules 0
 and 1 are in leaf half 0 (bits 63:0 and 127:64), rules 2 and 3 in leaf half 1.
+With two rules per leaf, as in the two-rule derivative, there is no leaf half
+1. The rule number is then 0 or 1, so its bit 1 in ``rsp_rule`` reads 0, and
+the ring does not tell the part from one with four rules.
 
 .. list-table:: Rule (64 bits)
    :header-rows: 1

@@ -1032,3 +1032,357 @@ would leave 173 ps.
 The top's constraints change only in the period. The request input of 400 ps,
 the response output of 445 ps and the ring ports' 2.0 ns are the
 specification's and stay.
+
+Two-rule derivative
+-------------------
+
+The derivative is the RTL of release 1.1 with ``RULES_PER_LEAF`` at 2, the
+low end of the range that the architecture accepts, for a smaller chip. The
+leaf store keeps one SRAM per partition (leaf half 0), so a partition holds
+eight SRAMs and the block 32. Ports, the latency of 37 cycles, throughput,
+clocks, modes and every limit are those of 1.1 at 1.125 GHz. It is a new base
+layer, so both levels carry spare cells.
+
+The function is that of 1.1 for tables of at most two rules per leaf. A write
+to leaf half 1 is accepted on the ring and changes nothing, a response's rule
+number is 0 or 1, so bit 1 of ``rsp_rule`` reads 0, and a leaf's rules 2 and 3
+of a table built for four rules are lost. Nothing on the ring tells the
+derivative from 1.1, since its RTL is 1.1's with the parameter alone changed,
+so the chip's software must know which part it drives and load two-rule
+leaves (*Feltre-SGC integration notes*, section Two-rule derivative).
+
+The derivative's changes are patches in ``derivative/r2``, applied to the
+copy that 1.1's patches make: the default of ``RULES_PER_LEAF`` in
+``sgc_partition`` (the top instantiates the hardened partition with no
+override), the bench's constant and the model's. Its cases are made by the
+locked generator from the patched model into a folder of their own. It builds
+under ``build/r2`` (``make GRADE=r2``), from design descriptions, constraints
+and sign-off configurations named ``*_r2``. Releases 1.0, 1.1 and 1.2 build as
+before.
+
+Sizes
+~~~~~
+
+Counted at the first synthesis of both levels (``make GRADE=r2 unit-sizes``),
+against the synthesis of 1.0, which 1.1 keeps with 17 cells added in the rule
+match by its ECO:
+
+.. list-table:: Partition by unit, cells at synthesis
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - 1.1
+     - Derivative
+     - Registers 1.1
+     - Registers derivative
+   * - own logic (ports, payload pipeline)
+     - 1,129
+     - 1,127
+     - 468
+     - 468
+   * - ``u_root``
+     - 1,011
+     - 1,009
+     - 274
+     - 274
+   * - ``u_level1`` to ``u_level7``
+     - 10,066
+     - 10,073
+     - 3,115
+     - 3,115
+   * - ``u_leaf_store``
+     - 683
+     - 357
+     - 258
+     - 130
+   * - ``u_rule_match``
+     - 619 (+17)
+     - 355
+     - 113
+     - 87
+   * - total
+     - 13,508 (+17)
+     - 12,921
+     - 4,228
+     - 4,074
+   * - SRAMs
+     - 9
+     - 8
+     -
+     -
+
+The top synthesizes to 6,074 cells (2,791 registers, 41 clock gates) against
+6,081 at 1.1, since its RTL is the same. The block is 57,758 cells at
+synthesis against 60,181 at 1.1. The cell ceilings of the derivative's limits
+(26,000 and 12,400) are about twice these.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The eight SRAMs stand in one row along the north edge in level order from
+the spine-facing edge: level 1 faces a channel of its own, levels 2 and 3,
+4 and 5, and 6 and 7 share channels in pairs, and the leaf SRAM faces the
+last channel at the east edge, beside the rule match, which takes its read
+data. The orientations follow 1.1 (MX facing west, R180 facing east), with
+the clock, address and enable pins at the south end.
+
+1.1's method takes the width from the SRAM row and the height from
+utilization. With one SRAM fewer the row is 8 × 16.72 + 5 × 7.5 = 171.26 um,
+the partition 174.528 × 153.36 um and the die about 411.1 × 339.5 um, a
+ratio of 1.21. We want the chip's usual 1.3, so the partition is made wider than
+its row and its height is again set by utilization. The die is
+2 W + 62 um wide (edges of 6 um, the 50 um spine) and 2 H + 32.76 um high
+(edges of 10.368 and 10.416 um, the channel of 11.976 um). With the core at
+(W − 2.16) × (H − 2.16) = 26,143 um² (below), a ratio of 1.3 gives
+W = 182 um. On the 1.728 um step that is W = 181.44 um, and the height for
+53% is 147.98 um, rounded to the 0.54 um step, 147.96 um.
+
+.. list-table:: Partition area at sizing
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - um²
+   * - eight SRAMs, 8 × 1404.5
+     - 11,236
+   * - standard cells at synthesis
+     - 2,100.9
+   * - wider scan flops
+     - 297.0
+   * - growth to global placement, 2.7%, and spares, 1.0%
+     - 88.7
+   * - total without taps
+     - 13,723
+   * - core area at 53% with taps at 0.51% of the core
+     - 26,143
+
+The 45.52 um that the row leaves go to the five channels, which widen from
+7.5 to 9.104 um. Global placement measured 52.9% on the first run, and the
+outline was frozen there at 181.44 × 147.96 um (``make GRADE=r2 part-check``).
+
+The row is planned at 62.832 um, and the SRAMs land at 62.856 um once their
+pins are moved onto tracks. The 297 pins keep 1.1's pitch of four M4 tracks
+(0.192 um), which needs 56.8 um of band, so the band starts at 3.5 um in place
+of 10 um and ends 2 um below the planned row, at 60.832 um. The floorplan
+check holds the pins to that band at both levels. The pins run from 3.756
+to 60.588 um, in 1.1's order.
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Arithmetic
+     - um
+   * - width
+     - 6 + 181.44 + 50 + 181.44 + 6 (edges, partitions, spine)
+     - 424.88
+   * - height
+     - 10.368 + 147.96 + 11.976 + 147.96 + 10.416 (edges, partitions, channel)
+     - 328.68
+
+The ratio is 1.293, recorded as 1.29, and the die area 139,650 um². The
+upper pair sits 159.936 um (833 pin steps of 0.192 um) above the lower one,
+which makes the channel 11.976 um. The die is frozen, and ``make GRADE=r2
+top-check`` holds it and its ratio to these figures. The specification's
+limits of the derivative carry no die area goal yet, and it is to be added
+there at this outline after the release. Until then the project's check is
+what holds it.
+
+.. list-table:: Partition placement (lower left corner, um)
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - x, y
+     - Orientation
+   * - ``u_part0``
+     - lower left
+     - 6, 10.368
+     - MY
+   * - ``u_part1``
+     - lower right
+     - 237.44, 10.368
+     - R0
+   * - ``u_part2``
+     - upper left
+     - 6, 170.304
+     - MY
+   * - ``u_part3``
+     - upper right
+     - 237.44, 170.304
+     - R0
+
+The spine runs from x 187.44 to 237.44 um. The monitor keep-out is centred on
+it at a third of the die height, from x 197.44 to 227.44 um and y 94.56 to
+124.56 um. The lower pair's pins end at 70.956 um in the die, below it, and
+the upper pair's start at 174.06 um, above it. The top's 230 signal pins
+keep 1.1's names, order, layer and spacing on the bottom and top edges,
+centred on the spine, and its supply pins stay on M9.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+The partition keeps 1.1's port budgets, clock tree settings and SRAM clock
+lead of 30 ps. Each SRAM is clocked by its own buffer from a tap chosen so
+that its clock arrives about 30 ps before the registers that drive its
+address, as at 1.1. The leaf SRAM keeps that lead alone now, which removes
+the spread between the two leaf halves. The top's trunk is the same design in
+a shorter spine: the lower pair's clock pins sit 6.8 um lower and the upper
+pair's 13.7 um lower than at 1.1, so the trunk is shorter, and its pad
+buffers are placed by the same script.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only changes. Release 1.1's ECO
+needed 17 gates in the partition (one inverter and an AO22, an OR3, a NOR2
+and an OR2 for each of four rules) and four threshold-voltage swaps, and
+*Feltre-SGC integration notes*, section Spare cells, asks for eight of each
+of those kinds in a new partition. A base layer is expected to take more than
+one such change, and some need a register or a hold fix, so the derivative
+doubles the gates, adds buffers and delay cells, and fills the rest of about
+1% of each level's cell area with spare registers:
+
+.. list-table:: Spares by level
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Kind
+     - Partition
+     - Top
+   * - INVx2, NAND2x1, NOR2x1, AO22x1, OR3x1, AND3x1, OR2x2 (SLVT)
+     - 16 each
+     - 8 each
+   * - BUFx2, HB1xp67 (delay)
+     - 8 each
+     - 4 each
+   * - TIELOx1, TIEHIx1
+     - 8 each
+     - 4 each
+   * - registers (SDFHx1) on ``clk``
+     - 40
+     - 20
+   * - registers (SDFHx1) on ``ring_clk``
+     - none
+     - 4
+   * - clusters
+     - 8 (4 west, 4 east)
+     - 4 (2 each side of the spine's centre line)
+
+The partition's clusters lie in its logic band below the SRAM row, in equal
+shares on its west and east halves, and the top's in its spine, in equal
+shares on the two sides of the centre line, outside the monitor keep-out. A
+side is cut into pieces of equal free area (rows less taps, macros with their
+halo and placement blockages), and a cluster sits at the centre of its piece.
+Every spare input is tied to its cluster's TIELO, and no spare output drives
+a load except a register's, which drives the next scan input. Spares are named
+``spare_KIND_SIDECLUSTER_N`` (for example ``spare_nand2_w3_1``), the ties
+``spare_tielo_SIDECLUSTER`` and the tie nets ``spare_low_SIDECLUSTER``. The
+hand-off lists each spare with its master, place and tie net
+(``make GRADE=r2 part-spares top-spares``).
+
+The order in which they are made matters:
+
+- Spares are made after global placement, when the free area is known, and
+  before the scan stitch. They are placed FIRM at legal sites, so that the
+  incremental placement after the stitch does not pull them together and the
+  legalizer does not move them.
+- Spare registers are made as the scan flop that the scan swap gives every
+  register. The swap runs at the floorplan stage and would not reach a
+  register made later, and a plain flop made after it would be no scan flop.
+  The stitch then chains them by location with the design's registers of the
+  same clock, and shift tests them.
+- Spare gates, ties and tie nets are set dont_touch, so that no repair
+  removes, resizes or splits them. Spare registers are not, because a
+  dont_touch register stops the tree builder. The tree clocks them as sinks,
+  and the flat insertion and skew figures count them.
+- They count in the cells, the utilization at global placement (sized above
+  at 1%) and the threshold-voltage mix. The hold-cell share leaves them out.
+
+A metal-only change takes a spare gate by clearing dont_touch on it and on
+its cluster's tie net, moving its inputs from the tie net to the new logic and
+connecting its output. Only the touched nets are routed again, and the cell
+stays where it is. It takes a spare register from its tie-offs: D moves from
+the tie net to the new logic, and QN gets the new loads besides the next scan
+input, so SI, SE and the clock stay as built and so do the chains, their
+lengths and the tree. The register has QN alone, so a new load that needs the
+true value takes a spare inverter, or the inversion is folded into the next
+gate. It has no reset, so a new state bit takes the level's synchronous reset
+term into its D logic from spare gates, or the four-state check and the reset
+runs would fail. A ring-side change takes a ``ring_clk`` register, never a
+``clk`` one, so that no new crossing appears. A short path that the change
+makes gets a spare delay cell. Taking a register out of its chain is left for
+a change that can't share QN with the chain, since each stage inverts and the
+chain's end cell would then have to change.
+
+Equivalence of the placed netlist with the RTL holds with the spares in
+place: with ``scan_en`` low a spare register loads its tied input, and its
+output reaches only the chain, whose outputs are left out of the comparison.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the split of the 3% drop limit (1.0% in the partition,
+2.0% at the top), the partition's grid and the top's M8 and M9 mesh. Its
+spine's M5 straps change, because of what the 1.25 GHz grade showed.
+
+The grade's top drop rose from 1.09% at 1.1 to 1.53%, although both grids
+are the same shape for shape. We traced it from sign-off's IR report of both
+releases, its node voltages, segment currents and instance power
+(``scripts/ir_hotspot.py``, *Release 1.3*). The worst node is the bottom rail
+at the spine's west edge, by the request pins. The spine's M5 straps stand at
+a 10.8 um pitch counted from the core's edge and not from the spine, so the
+first VDD strap lies 10.6 um inside the spine's west edge, and the first M8
+strap 6.3 um above the bottom rail. Every cell in that corner reaches the
+mesh along 0.018 um M1 and M2 rails to one 0.12 um M5 strap, and up 6.2 um of
+it to a single stack. At 1.1 this corner was already within 0.2 mV of the
+worst node (7.44 mV against 7.64 mV at the partitions' supply pins). In the
+grade the tree builder placed the root buffer of the ingress clock gate's
+tree (a BUFx12f, 20 uA) on the bottom rail beside the request port buffers,
+one row pair lower than at 1.1, and the corner draws 31% more current (24
+ingress registers in place of 16, 121 hold cells in place of 77, and the
+faster clock). Moving that one buffer back to its row at 1.1 takes the node
+from 10.71 to 8.54 mV, so its place is about 2.2 mV of the 3.3 mV rise and the
+current the rest. Threshold voltages, the sources, the keep-out and the pins
+play no part.
+
+The derivative's spine is the same 50 um with the same logic, so its corners
+would be as weak: at 1.1's rule its straps land 10.2 um inside the west edge
+and 7.4 um inside the east edge. Its M5 straps therefore take the
+partition's pitch of 5.4 um, phased so that the outer pairs stand 3.06 and
+3.55 um inside the spine's edges and no pair covers the ``clk`` pin. That
+takes about 6% of the spine's M5 tracks in place of 2.5%.
+
+.. list-table:: Static drop of the derivative's top, sign-off, same layout otherwise
+   :header-rows: 1
+
+   * - Spine M5 straps
+     - VDD, spine
+     - VSS, spine
+     - Top's figure
+   * - 10.8 um from the core edge
+     - 6.77 mV, (193.16, 1.35)
+     - 5.45 mV
+     - 1.05% (VSS at ``u_part1``'s pins), VDD 0.97% in the spine
+   * - 5.4 um from the spine's edges
+     - 3.44 mV
+     - 2.77 mV
+     - 1.05% (VSS at ``u_part1``'s pins), VDD 0.95% at ``u_part0``'s pins
+
+The top's figure is now set where the M9 mesh reaches the partitions' M6
+pins, as at 1.1, and the spine sits at half of it. The partition's own drop
+is 0.23%, which it keeps with one SRAM fewer.
+
+Verification
+~~~~~~~~~~~~
+
+Every run of the locked bench applies at two rules per leaf. The bench has
+its own ``RULES_PER_LEAF``, patched to 2 with the design's, and its scoreboard
+ignores leaf half 1 writes at two rules. The derivative's own case writes leaf half 1 with rules that would
+change the results if they landed, and every response is checked. Coverage and
+mutant bars are those of 1.0. The floorplan stops on a partition netlist with
+nine SRAMs (``make derivative-sram-row-cases``).
