@@ -357,8 +357,8 @@ budget that a copy misses fails ``make handoff``.
 Spare cells
 -----------
 
-Neither layout carries spare cells, so any later logic change is a placement
-ECO: new cells go into free sites after the fill cells there are taken out,
+The layouts of 1.1 and the 1.25 GHz grade carry no spare cells, so any later
+logic change to them is a placement ECO: new cells go into free sites after the fill cells there are taken out,
 and only the nets that change are routed again. Release 1.1 was made that
 way (*Release 1.1, wildcard ports*).
 
@@ -398,9 +398,11 @@ within either half:
 
 The spares are placed after global placement, spread evenly over the two
 halves of the core, with their inputs tied low, and set dont_touch. They take
-about 0.3% of the partition's cell area. No spare register is planned, since
-a spare flop would need a clock branch of its own; a change that needs a
-register stays a placement ECO with a new clock leaf.
+about 0.3% of the partition's cell area.
+
+The two-rule derivative is the first new base layer, and it carries twice
+these gates, buffers and delay cells for hold fixes, and spare registers on
+the clock tree, about 1% of each level's cell area (see Two-rule derivative).
 
 1.25 GHz grade
 --------------
@@ -466,6 +468,107 @@ the last scan flop that it reaches, more than two core cycles of the grade, so
 the tester's rule of Scan (change ``scan_en`` only with both clocks stopped,
 at least 10 ns before the next edge) applies unchanged. The grade carries no
 spare cells either (see Spare cells).
+
+Two-rule derivative
+-------------------
+
+Release 1.3 adds the two-rule derivative for a smaller chip: the block with
+``RULES_PER_LEAF`` at 2, one leaf SRAM in each partition and 32 SRAMs in all,
+in a die of its own. It is not a drop-in for 1.1 or the 1.25 GHz grade. Its
+figures come from its own hand-off (``build/r2/handoff``), which holds the
+same kinds of file as 1.1's and the spare lists of both levels.
+
+The chip's software must know which part it drives. A leaf holds two rules.
+A write to leaf half 1 (target 9) is accepted on the ring and changes
+nothing, the rule number in ``rsp_rule`` is 0 or 1, so its bit 1 reads 0, and
+nothing that the ring can read tells the derivative from a part with four
+rules. Tables must therefore be built for two rules per leaf.
+
+What stays as in 1.1:
+
+- the 1.125 GHz core clock, the ring clock, the shift clock, the resets and
+  the latency of 37 cycles,
+- the pins' names, order, layer and spacing on the bottom and top edges,
+  centred on the spine, and the ring's direction,
+- the top's port budgets of the table in Clocks, counted from the mean clock
+  arrival at the block's port registers, and the supplies on M9,
+- the monitor keep-out's size and place, centred on the spine at a third of
+  the die height, and channels of at most 12 um,
+- scan: 8 chains through the partitions and one on ``ring_clk``, and the
+  tester's rule for ``scan_en``.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Two-rule derivative
+   * - die
+     - 445.616 × 342.6 um
+     - 424.88 × 328.68 um
+   * - partition outline
+     - 191.808 × 154.98 um, 9 SRAMs
+     - 181.44 × 147.96 um, 8 SRAMs
+   * - partition places (lower left)
+     - (6, 10.368), (247.808, 10.368), (6, 177.216), (247.808, 177.216)
+     - (6, 10.368), (237.44, 10.368), (6, 170.304), (237.44, 170.304)
+   * - spine
+     - x 197.808 to 247.808 um
+     - x 187.44 to 237.44 um
+   * - bottom pins, x
+     - 202.476 to 233.004 um
+     - 192.108 to 222.636 um
+   * - top pins, x
+     - 199.308 to 245.676 um
+     - 188.94 to 235.308 um
+   * - monitor keep-out
+     - x 207.8 to 237.8, y 99.1 to 129.3 um
+     - x 197.4 to 227.4, y 94.5 to 124.7 um
+   * - mean clock arrival at the port registers, SS / FF
+     - 299.2 / 199.3 ps
+     - 316.1 / 209.2 ps
+   * - clock insertion and skew, SS
+     - 310.2 / 42.0 ps
+     - 327.2 / 46.3 ps
+   * - clock insertion and skew, FF
+     - 213.3 / 36.8 ps
+     - 219.8 / 34.7 ps
+   * - worst partition budget slack, ``func`` setup / hold
+     - +39.8 / +5.2 ps
+     - +17.3 / +7.3 ps
+   * - ``scan_en`` settling after the pin, SS
+     - 1.6 ns
+     - 1.62 ns
+
+The chip's tree should balance its request and response registers to the
+derivative's own insertion, which its Liberty views carry.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only changes, about 1% of each
+level's cell area: at the partition 16 each of INVx2, NAND2x1, NOR2x1,
+AO22x1, OR3x1, AND3x1 and OR2x2 (SLVT), 8 each of BUFx2 and HB1xp67, 8 TIELO
+and 8 TIEHI cells and 40 spare registers, in eight clusters, four on each
+half of the core, below the SRAM row. The top carries half the gates and
+ties and 24 spare registers, 4 of them on ``ring_clk``, in four clusters, two
+on each side of the spine's centre line. The hand-off lists each spare with
+its master, place, cluster and tie net (``sgc_partition.spares.tsv``,
+``feltre_sgc.spares.tsv``).
+
+Every spare input is tied to its cluster's TIELO, and no spare output drives
+a load, except a spare register's, which drives the next scan input. The
+gates, ties and tie nets are dont_touch, and the registers are not, so the
+clock tree reaches them. A change takes a spare by clearing dont_touch on the
+gate and on its tie net and moving the inputs to the new logic. A spare
+register is taken from its tie-offs: its D input moves to the new logic and
+its QN output gets the new loads besides the next scan input, so the chains
+and the tree stay as they are. It has QN alone and no reset, so the new logic
+takes a spare inverter where it needs the true value and the level's reset
+term into D. A ring-side change takes a ``ring_clk`` register.
 
 Estimates
 ---------
