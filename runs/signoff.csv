@@ -29,6 +29,21 @@ feltre_sgc_1250,setup_slack_ns,0.077641
 feltre_sgc_1250,synth_cells,6063
 feltre_sgc_1250,timed_endpoints,13481
 feltre_sgc_1250,wire_length_um,133382
+feltre_sgc_r2,bench_latency_cycles,37
+feltre_sgc_r2,bench_stall_cycles,0
+feltre_sgc_r2,cell_area_um2,1553.97
+feltre_sgc_r2,core_area_um2,16305.2
+feltre_sgc_r2,die_area_um2,139650
+feltre_sgc_r2,excepted_endpoints,735
+feltre_sgc_r2,exceptions,17
+feltre_sgc_r2,hold_slack_ns,0.012697
+feltre_sgc_r2,max_delays_ns,15.8888
+feltre_sgc_r2,period_ns,0.8888
+feltre_sgc_r2,power_mw,230.94
+feltre_sgc_r2,setup_slack_ns,0.138846
+feltre_sgc_r2,synth_cells,6076
+feltre_sgc_r2,timed_endpoints,13529
+feltre_sgc_r2,wire_length_um,127936
 feltre_sgc_wildcard_ports,bench_latency_cycles,37
 feltre_sgc_wildcard_ports,bench_stall_cycles,0
 feltre_sgc_wildcard_ports,cell_area_um2,1516.35
@@ -72,6 +87,20 @@ sgc_partition_1250,setup_slack_ns,0.035224
 sgc_partition_1250,synth_cells,13958
 sgc_partition_1250,timed_endpoints,19614
 sgc_partition_1250,wire_length_um,180186
+sgc_partition_r2,bench_latency_cycles,37
+sgc_partition_r2,bench_stall_cycles,0
+sgc_partition_r2,cell_area_um2,2650.69
+sgc_partition_r2,core_area_um2,26139
+sgc_partition_r2,die_area_um2,26845.9
+sgc_partition_r2,excepted_endpoints,0
+sgc_partition_r2,exceptions,2
+sgc_partition_r2,hold_slack_ns,0.008584
+sgc_partition_r2,period_ns,0.8888
+sgc_partition_r2,power_mw,56.5178
+sgc_partition_r2,setup_slack_ns,0.057392
+sgc_partition_r2,synth_cells,12921
+sgc_partition_r2,timed_endpoints,18800
+sgc_partition_r2,wire_length_um,168965
 sgc_partition_wildcard_ports,bench_latency_cycles,37
 sgc_partition_wildcard_ports,bench_stall_cycles,0
 sgc_partition_wildcard_ports,cell_area_um2,2724.78
