@@ -475,8 +475,9 @@ Two-rule derivative
 Release 1.3 adds the two-rule derivative for a smaller chip: the block with
 ``RULES_PER_LEAF`` at 2, one leaf SRAM in each partition and 32 SRAMs in all,
 in a die of its own. It is not a drop-in for 1.1 or the 1.25 GHz grade. Its
-figures come from its own hand-off (``build/r2/handoff``), which holds the
-same kinds of file as 1.1's and the spare lists of both levels.
+figures come from its own hand-off (``build/r2/handoff``) of the release run
+of 1.3 at commit 6739090, which holds the same kinds of file as 1.1's and the
+spare lists of both levels.
 
 The chip's software must know which part it drives. A leaf holds two rules.
 A write to leaf half 1 (target 9) is accepted on the ring and changes

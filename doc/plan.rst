@@ -1380,9 +1380,17 @@ is 0.23%, which it keeps with one SRAM fewer.
 Verification
 ~~~~~~~~~~~~
 
-Every run of the locked bench applies at two rules per leaf. The bench has
-its own ``RULES_PER_LEAF``, patched to 2 with the design's, and its scoreboard
-ignores leaf half 1 writes at two rules. The derivative's own case writes leaf half 1 with rules that would
-change the results if they landed, and every response is checked. Coverage and
-mutant bars are those of 1.0. The floorplan stops on a partition netlist with
-nine SRAMs (``make derivative-sram-row-cases``).
+Every run of the locked bench applies at two rules per leaf, and all twelve
+stay. The bench has its own ``RULES_PER_LEAF``, patched to 2 with the
+design's, and its scoreboard ignores leaf half 1 writes at two rules. The
+patch also points it at the derivative's own cases, and lets a run play a
+second program after its own. The derivative's case ``leaf_half1`` follows
+write_order: it writes leaf half 1 with rules that would change 1,365 of its
+2,400 lookups if they landed (match-all rules of higher priority, a rule with
+bad parity, invalid rules, the half 0 rules swapped), and every response is
+checked. On a copy of the RTL that writes half 1 into the leaf SRAM it fails
+right after the first such write. Coverage and mutant bars are those of 1.0.
+The one control mutant that survives at 1.1 (the reset of
+``u_level1.hit_decode``) survives here too, for the same reason (*Mutants*).
+The floorplan stops on a partition netlist with nine SRAMs (``make
+derivative-sram-row-cases``).

@@ -1,6 +1,76 @@
 Feltre-SGC release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds the two-rule derivative for a smaller chip: the RTL of release 1.1 with
+``RULES_PER_LEAF`` at 2, so that each partition keeps one leaf SRAM, eight SRAMs in all, and the
+block 32. It has its own partition outline (181.44 × 147.96 um) and die (424.88 × 328.68 um, 1.29), is
+closed at 1.125 GHz against the limits of 1.0 with its own cell ceilings (``signoff/*_r2.limits.toml``),
+and carries spare cells at both levels. Releases 1.0, 1.1 and 1.2 build as before.
+
+What is new
+~~~~~~~~~~~
+
+- The derivative's changes are patches in ``derivative/r2``, applied after 1.1's to a copy: the default
+  of ``RULES_PER_LEAF`` in the partition, the bench's constant and the folder of its cases, and the
+  model's constant. Its cases are made by the locked generator from the patched model, with a case of
+  its own (``leaf_half1``) that writes leaf half 1 with rules that would change the results if they
+  landed. ``make GRADE=r2`` builds it under ``build/r2``.
+- Function: a write to leaf half 1 is accepted and changes nothing, and bit 1 of the rule number in
+  ``rsp_rule`` reads 0. The ring can't tell the derivative from a part with four rules per leaf, so the
+  chip's software must know the part (*Feltre-SGC integration notes*, section Two-rule derivative).
+- The partition is wider than its SRAM row so that the die comes out at 1.29, with channels of 9.104 um,
+  and its height gave 52.9% at the first global placement, where the outline was frozen. The pins keep
+  1.1's pitch in a band that starts at 3.5 um. The top's die and its ratio are held by the project's
+  top check until the specification's limits take the die area.
+- Spare cells at both levels, about 1% of the cell area: the gate kinds of release 1.1's ECO, buffers,
+  delay cells, ties and spare registers in the scan chains and on the clock tree, four of the top's on
+  ``ring_clk``. The hand-off lists them.
+- The spine's M5 straps stand at 5.4 um, phased from the spine's edges. The 1.25 GHz grade's top drop
+  had risen from 1.09% to 1.53% at the spine's south-west corner, which lay 10.6 um from the nearest
+  strap, and a clock tree buffer placed on the bottom rail beside the request port buffers took it
+  the rest of the way (*Feltre-SGC plan*, section Two-rule derivative).
+- The floorplan stops on a partition netlist whose SRAMs differ from its row, such as one with nine.
+- The hold-cell share counts every delay cell whatever its name, at every level and configuration, so
+  the 1.1 and 1.25 GHz figures rise a little against release 1.2's.
+- ``make signoff`` runs ``signoff-derivative`` and ``signoff-grades``, which can run alone in clean
+  clones of one commit.
+
+Verdicts
+~~~~~~~~
+
+The release run was split by design into two clean clones of 6739090 beside the locked folder, each with
+an empty build folder, whose sign-off runs were kept one at a time by a lock. ``make signoff-derivative``
+took 4,793 s (80 minutes), exited 0, passed every own check of the derivative and wrote its hand-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Static IR drop
+   * - ``sgc_partition_r2``
+     - SIGNOFF PASS, 27 checks
+     - +57.4
+     - +8.6
+     - 0.23%
+   * - ``feltre_sgc_r2``
+     - SIGNOFF PASS, 29 checks
+     - +138.9
+     - +12.7
+     - 1.05%
+   * - flat, derivative
+     - met in both modes at SS and FF
+     - +68.1 (func), +669.8 (shift)
+     - +9.3 at FF in both modes
+     - 1.29% together
+
+``signoff run --release`` on the same build gave SIGNOFF PASS on ``sgc_partition_r2`` (28 checks).
+
 Release 1.2
 -----------
 

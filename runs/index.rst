@@ -200,3 +200,13 @@ has not run.
      - 0
      - 0 on the sampled windows
      - 2,802.0 (partition), 1,544.6 (top)
+   * - :doc:`derivative-r2-first-build`
+     - 5b949c2 to cd29dab, two-rule derivative
+     - both levels, flat
+     - GDS, views, flat timing, own checks, hand-off, IR of two spine grids, sign-off of both levels (record and levels failed, no row yet)
+     - +57.4 (partition), +138.9 (top), +68.1 flat
+     - 0
+     - +8.6 (partition), +12.7 (top), +9.3 flat (FF)
+     - 0
+     - 0 on the sampled windows
+     - 2,650.7 (partition), 1,554.0 (top)
