@@ -9,11 +9,31 @@ cycle. Table writes arrive on a 200 MHz register ring and take one request slot 
 
 The block is built in ASAP7 as the top level `feltre_sgc` with four placed copies of one hardened
 partition `sgc_partition`, 36 SRAMs in all, in two speed grades that drop into the same place of the
-chip: 1.125 GHz (releases 1.0 and 1.1) and 1.25 GHz (release 1.2). The specification is
+chip: 1.125 GHz (releases 1.0 and 1.1) and 1.25 GHz (release 1.2). Release 1.3 adds a two-rule
+derivative for a smaller chip: two rules per leaf, 32 SRAMs, at 1.125 GHz in a die of its own, with
+spare cells at both levels. The specification is
 `doc/interface.rst`, the plan with its floorplan, clocking and derived budgets is `doc/plan.rst`, and
 chip integration reads `doc/integration.rst`. The releases are described in `doc/release_notes.rst`.
 
+![Routed top level of the two-rule derivative, M2 to M7, from the release run of 1.3: 424.88 x 328.68 um, four partitions of 181.44 x 147.96 um with eight SRAMs each around the spine.](doc/figures/layout_r2.png)
+
 ![Routed top level of the 1.25 GHz grade, M2 to M7, from the release run of 1.2. Its die, partition places, pins and keep-out are those of 1.1.](doc/figures/layout_1250.png)
+
+## Release 1.3
+
+Release 1.3 adds the two-rule derivative: the RTL of 1.1 with `RULES_PER_LEAF` at 2 (one leaf SRAM in
+each partition, 32 in all) as a patch set in `derivative/r2`, its own cases, a partition of
+181.44 x 147.96 um and a die of 424.88 x 328.68 um (1.29:1), spare cells at both levels, and a spine grid
+that halves the spine's IR drop. `make GRADE=r2` builds it under `build/r2`. It closed in its first
+build, without an ECO (`runs/derivative-r2-first-build.rst`). The plan's section Two-rule derivative
+derives its outline, spares and grid, and the design review's findings 13 to 20 cover it. The run
+record is `runs/release-1.3.rst`.
+
+Release 1.3 is built from commit 6739090. Its release run was split by design into two clean clones of
+that commit beside the locked folder, each with an empty build folder, with the sign-off runs of both
+clones kept one at a time by a lock (`SIGNOFF_WRAP`). `make signoff-derivative` took 4,793 s (80 minutes)
+and gave SIGNOFF PASS on `sgc_partition_r2` (27 checks) and `feltre_sgc_r2` (29 checks);
+every own check of the derivative passed and its hand-off was written.
 
 ## Release 1.2
 
@@ -38,43 +58,53 @@ top of 1.1 is not signed off.
 
 ## Targets and results
 
-Every figure below comes from the release run of 1.2 (2c5bb1d), `make signoff` in a clean clone with
-an empty build folder. The 1.125 GHz column measures the layouts of release 1.1, which that run rebuilt.
+The 1.125 GHz and 1.25 GHz columns come from the release run of 1.2 (2c5bb1d), `make signoff` in a clean
+clone with an empty build folder; the 1.125 GHz column measures the layouts of release 1.1, which that
+run rebuilt. The derivative's column comes from its release run of 1.3 (6739090), whose layouts equal
+those of its first build byte for byte.
 Slack is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, hold also at FF. SRAM
 paths, power and IR drop rest on a typical-only SRAM model and are estimates. Run records are in `runs/`,
 and `runs/index.rst` lists them.
 
-| Target | Required | 1.125 GHz (release 1.1 layouts) | 1.25 GHz (release 1.2 grade) | Where |
-|---|---|---|---|---|
-| Core clock | 0.8888 ns (1.0, 1.1), 0.8 ns (grade) | 0.8888 ns | 0.8 ns | `signoff/*.limits.toml` |
-| Latency | at most 37 cycles, the same in every partition | 37 in every partition | 37 in every partition | bench run workload, sign-off of both levels |
-| Throughput | one lookup a cycle, less one per write | 0 stall cycles | 0 stall cycles | bench run workload, sign-off of both levels |
-| Setup, SS, flat | no negative slack | +43.9 ps (func), +669.6 ps (shift), TNS 0 | +29.7 ps (func), +561.0 ps (shift), TNS 0 | `make eco-flat-timing`, `make GRADE=1250 flat-timing` |
-| Hold, SS and FF, flat | no negative slack | +34.3 / +9.7 ps (func), +34.3 / +9.7 ps (shift) | +27.6 / +9.8 ps (func), +27.6 / +9.8 ps (shift) | as above |
-| Setup and hold, each level | no negative slack at SS, TT and FF | partition +38.1 / +9.7 ps, top +97.9 / +11.4 ps | partition +35.2 / +10.8 ps, top +77.6 / +10.3 ps | sign-off of each level |
-| Port budgets | every partition port in each placed copy | met, worst +39.8 ps setup and +5.2 ps hold (func), +270.9 ps and +5.2 ps (shift) | met, worst +29.1 ps setup and +13.4 ps hold (func), +182.9 ps and +13.4 ps (shift) | `make handoff` |
-| Request input, response output, ring ports | 400 ps, 445 ps, 2.0 ns | constrained as required | constrained as required | `constraints/feltre_sgc*.func.sdc`, sign-off of the top |
-| Clock insertion, flat | at most 595 ps | 310.2 ps at SS, 213.3 ps at FF | 317.5 ps at SS, 217.5 ps at FF | `make eco-clock-report`, `make GRADE=1250 clock-report`, `make handoff` |
-| Clock skew, flat | at most 100 ps over every flop and SRAM clock pin | 42.0 ps at SS, 36.8 ps at FF over 19,484 sinks | 49.9 ps at SS, 40.4 ps at FF over 19,484 sinks | as above |
-| Hold buffers | under 10% of cell area | 2.25% in the partition, 4.60% of the top's own | 2.42% in the partition, 4.60% of the top's own | final stage of each level |
-| Partition utilization | 53% | 53.1% at global placement | 53.1% at global placement in 1.1's outline | `make part-check` |
-| Channels between partitions | at most 12 um | 11.868 um | 11.868 um | `make top-check-final` |
-| SLVT share | at most 32% of cells | 2.11% in the partition, 4.1% at the top | 3.34% in the partition, 4.46% at the top | final stage of each level |
-| Layers | partitions M1-M6, top M1-M7, M8-M9 power | as required | as required | `make part-check top-check-final`, sign-off routing |
-| Static IR drop | at most 3% per rail, shared between the levels | partition 0.48%, top 1.09%, 1.57% together | partition 0.49%, top 1.53%, 2.02% together | sign-off of each level |
-| Power, workload at TT (*estimate*) | reported | partition 62.9 mW, whole block 256.3 mW | partition 66.7 mW, whole block 272.1 mW | sign-off of each level |
-| Outline | about 1.3:1, frozen at RTL freeze | 445.616 x 342.6 um (1.30:1), partition 191.808 x 154.98 um | the same, held by `make grade-drop-in` | sign-off goal `die_area_um2`, `make top-check-final` |
-| Monitor keep-out | about 30 x 30 um, no cells, no signal routing | 30.024 x 30.24 um at a third of the die height, empty | the same | `make top-check-final` |
-| Scan | full scan, shift at 100 MHz | 8 chains per partition, 9 at the top, every chain shifts | the same | `make scan-shift` |
-| Size | about 102,000 cells and 36 SRAMs placed, first estimate | 15,764 per partition and 8,461 at the top, 71,517 and 36 SRAMs | 16,581 per partition and 8,601 at the top, 74,925 and 36 SRAMs | final stage of each level |
-| ECO of 1.1 (own targets) | cells moved 0, removed 0, added at most 100 per partition, clock tree unchanged | 0 moved, 0 removed, 17 added, 4 resized, 43 nets rerouted, clock tree unchanged | not an ECO: a full build | sign-off frozen check of the partition |
+| Target | Required | 1.125 GHz (release 1.1 layouts) | 1.25 GHz (release 1.2 grade) | Two-rule derivative (release 1.3) | Where |
+|---|---|---|---|---|---|
+| Core clock | 0.8888 ns (1.0, 1.1), 0.8 ns (grade) | 0.8888 ns | 0.8 ns | 0.8888 ns | `signoff/*.limits.toml` |
+| Latency | at most 37 cycles, the same in every partition | 37 in every partition | 37 in every partition | 37 in every partition | bench run workload, sign-off of both levels |
+| Throughput | one lookup a cycle, less one per write | 0 stall cycles | 0 stall cycles | 0 stall cycles | bench run workload, sign-off of both levels |
+| Setup, SS, flat | no negative slack | +43.9 ps (func), +669.6 ps (shift), TNS 0 | +29.7 ps (func), +561.0 ps (shift), TNS 0 | +68.1 ps (func), +669.8 ps (shift), TNS 0 | `make eco-flat-timing`, `make GRADE=1250 flat-timing`, `make GRADE=r2 flat-timing` |
+| Hold, SS and FF, flat | no negative slack | +34.3 / +9.7 ps (func), +34.3 / +9.7 ps (shift) | +27.6 / +9.8 ps (func), +27.6 / +9.8 ps (shift) | +35.4 / +9.3 ps (func), +35.4 / +9.3 ps (shift) | as above |
+| Setup and hold, each level | no negative slack at SS, TT and FF | partition +38.1 / +9.7 ps, top +97.9 / +11.4 ps | partition +35.2 / +10.8 ps, top +77.6 / +10.3 ps | partition +57.4 / +8.6 ps, top +138.9 / +12.7 ps | sign-off of each level |
+| Port budgets | every partition port in each placed copy | met, worst +39.8 ps setup and +5.2 ps hold (func), +270.9 ps and +5.2 ps (shift) | met, worst +29.1 ps setup and +13.4 ps hold (func), +182.9 ps and +13.4 ps (shift) | met, worst +17.3 ps setup and +7.3 ps hold (func), +353.8 ps and +7.3 ps (shift) | `make handoff` |
+| Request input, response output, ring ports | 400 ps, 445 ps, 2.0 ns | constrained as required | constrained as required | constrained as required | `constraints/feltre_sgc*.func.sdc`, sign-off of the top |
+| Clock insertion, flat | at most 595 ps | 310.2 ps at SS, 213.3 ps at FF | 317.5 ps at SS, 217.5 ps at FF | 327.2 ps at SS, 219.8 ps at FF | `make eco-clock-report`, `make GRADE=1250 clock-report`, `make GRADE=r2 clock-report`, `make handoff` |
+| Clock skew, flat | at most 100 ps over every flop and SRAM clock pin | 42.0 ps at SS, 36.8 ps at FF over 19,484 sinks | 49.9 ps at SS, 40.4 ps at FF over 19,484 sinks | 46.3 ps at SS, 34.7 ps at FF over 19,044 sinks, spare registers included | as above |
+| Hold buffers | under 10% of cell area | 2.25% in the partition, 4.60% of the top's own | 2.42% in the partition, 4.60% of the top's own | 2.85% in the partition, 5.65% of the top's own, every delay cell counted | final stage of each level |
+| Partition utilization | 53% | 53.1% at global placement | 53.1% at global placement in 1.1's outline | 53.0% at global placement with spares in its own outline | `make part-check`, `make GRADE=r2 part-check` |
+| Channels between partitions | at most 12 um | 11.868 um | 11.868 um | 11.976 um | `make top-check-final` |
+| SLVT share | at most 32% of cells | 2.11% in the partition, 4.1% at the top | 3.34% in the partition, 4.46% at the top | 2.0% in the partition, 4.26% at the top | final stage of each level |
+| Layers | partitions M1-M6, top M1-M7, M8-M9 power | as required | as required | as required | `make part-check top-check-final`, sign-off routing |
+| Static IR drop | at most 3% per rail, shared between the levels | partition 0.48%, top 1.09%, 1.57% together | partition 0.49%, top 1.53%, 2.02% together | partition 0.23%, top 1.05%, 1.29% together | sign-off of each level |
+| Power, workload at TT (*estimate*) | reported | partition 62.9 mW, whole block 256.3 mW | partition 66.7 mW, whole block 272.1 mW | partition 56.5 mW, whole block 230.9 mW | sign-off of each level |
+| Outline | about 1.3:1, frozen at RTL freeze | 445.616 x 342.6 um (1.30:1), partition 191.808 x 154.98 um | the same, held by `make grade-drop-in` | 424.88 x 328.68 um (1.29:1), partition 181.44 x 147.96 um, held by `make GRADE=r2 top-check-final` (no die goal in its limits yet) | sign-off goal `die_area_um2`, `make top-check-final` |
+| Monitor keep-out | about 30 x 30 um, no cells, no signal routing | 30.024 x 30.24 um at a third of the die height, empty | the same | 30.024 x 30.24 um at a third of the die height, empty | `make top-check-final` |
+| Scan | full scan, shift at 100 MHz | 8 chains per partition, 9 at the top, every chain shifts | the same | the same, spare registers in the chains | `make scan-shift` |
+| Size | about 102,000 cells and 36 SRAMs placed, first estimate | 15,764 per partition and 8,461 at the top, 71,517 and 36 SRAMs | 16,581 per partition and 8,601 at the top, 74,925 and 36 SRAMs | 15,288 per partition and 8,777 at the top, 69,929 and 32 SRAMs | final stage of each level |
+| ECO of 1.1 (own targets) | cells moved 0, removed 0, added at most 100 per partition, clock tree unchanged | 0 moved, 0 removed, 17 added, 4 resized, 43 nets rerouted, clock tree unchanged | not an ECO: a full build | not an ECO: a new base layer with spares (184 in the partition, 96 at the top) | sign-off frozen check of the partition |
 
 ## Closed and open
 
 Closed:
 
+- The two-rule derivative: its plan with sizes by unit against 1.1, outline, die, spares and spine grid,
+  its design review (findings 13 to 20, each with its fix and covering run), its patch set, bench with
+  its own cases (12 runs and the leaf half 1 case, 100% line and branch coverage, every mutant bar),
+  both levels built without an ECO, every own check passed (floorplan and scan, equivalence of the
+  placed partition with its spares, scan shift, four-state reset check, spare lists), its hand-off
+  with the spare lists, and sign-off of both levels (see Release 1.3 for the verdicts).
+- The traced cause of the 1.25 GHz grade's rise in top IR drop, and the derivative's spine grid that
+  halves the spine's drop (*Feltre-SGC plan*, section Two-rule derivative).
 - The specification, the plan with its sizes by unit, its review table and the grade's plan, and the
-  integration notes for both grades.
+  integration notes for both grades and the derivative.
 - The reference model, the RTL at full size and the self-checking testbench, passing at both levels with
   100% line and branch coverage and every mutant bar, for 1.0 with eleven runs and for 1.1 and the
   1.25 GHz grade with the patched sources and twelve.
@@ -95,30 +125,38 @@ Open, and known limits of what was checked:
   ("incompatible database schema revision 0.139 > 0.129"). A DEF that the router writes from that
   database equals the final DEF byte for byte, which the check refuses ("frozen.start is the final
   layout itself"), and a netlist start can't show placement. `make eco-top-unchanged` stands in, so the
-  top of 1.1 is not signed off at the release bars.
-- The top's IR drop rose from 1.09% at 1.1 to 1.53% in the grade (2.02% with the partition, against
-  3%). It is worst at the bottom of the spine next to the clock's root buffer; its cause was not traced.
-- At the release commit, `make signoff` ends with a line saying that every level passed, although a
-  SIGNOFF OPEN verdict also exits 0 and the top of 1.1 was OPEN. The line was corrected after the
-  release run (c392d09); each level's verdict is its SIGNOFF line.
-- The grade carries no spare cells, although the integration notes ask a next full build of the
-  partition to carry 64.
-- One partition mutant survives (the reset of `u_level1.hit_decode`) at both grades. It shows only after a
-  partition reset of one cycle, which the top never sends, as `make reset-proof` shows (`runs/mutants.rst`).
+  top of 1.1 is not signed off at the release bars. The check was tried again for release 1.3 on the
+  release build of 1.2 (`--only frozen`) and stopped with the same message.
+- The derivative's limits carry no die area goal yet. Its die (424.88 x 328.68 um, 139,650 um2) and
+  ratio (1.29) are held by the project's check (`make GRADE=r2 top-check top-check-final`), and the goal
+  is to be added to the specification's limits at that outline after this release.
+- The derivative can't report its rule count on the ring: a leaf half 1 write is accepted and dropped,
+  and the chip's software must know the part (*Feltre-SGC integration notes*, section Two-rule
+  derivative). Its RTL is 1.1's with the parameter alone changed, so no status field was added.
+- The spare-cell ECO procedure is written down but was not rehearsed on a routed layout.
+- The derivative's partition clock pins are 9.1 ps apart flat (planned at most 8 ps, 3.8 ps at 1.1),
+  within every limit.
+- The grade's top IR drop stays at 1.53% (its spine grid is 1.1's). The cause is traced to the spine's
+  grid at its south-west corner and a clock buffer placed there; only the derivative's grid changes.
+- The layouts of 1.1 and the grade carry no spare cells.
+- One partition mutant survives (the reset of `u_level1.hit_decode`) at both grades and in the derivative.
+  It shows only after a partition reset of one cycle, which the top never sends, as `make reset-proof`
+  shows (`runs/mutants.rst`).
 - The rtl check leaves about 110 of 13,967 partition compare points on 20,000 random cycles, not a
-  proof, all in `u_level1`'s child counters (109 at 1.1, 112 in the grade).
+  proof, all in `u_level1`'s child counters (109 at 1.1, 112 in the grade, 105 of 13,379 in the
+  derivative).
 - DRC runs on the sign-off command's sample of windows (64 of 320 in the partition, 315 of 1,575 at the
-  top).
+  top; 57 of 285 and 284 of 1,419 in the derivative).
 - SRAM timing, power and IR drop rest on the kit's typical-only SRAM model and are estimates.
 - `scan_en` needs 1.6 ns (1.1) and 2.0 ns (grade) to settle over its tree, so the tester must change it
   only with the clocks stopped (`doc/integration.rst`).
-- Placed, the design has 71,517 cells at 1.125 GHz and 74,925 in the grade against the first estimate
-  of 102,000. The plan takes the synthesized sizes as planned, and no logic was added.
+- Placed, the design has 71,517 cells at 1.125 GHz, 74,925 in the grade and 69,929 in the derivative
+  against the first estimate of 102,000. The plan takes the synthesized sizes as planned, and no logic was added.
 - The top's own logic has no placement regions, since global routing overflowed with them.
 - The hand-off check compares the top's worst slacks both ways, not every endpoint: endpoint by
   endpoint, views and flat differ by up to 1.7 ps on paths that are not the worst
   (`runs/handoff-sdc-views.rst`).
-- `make signoff-1.0` was not run on the 1.2 release build.
+- `make signoff-1.0` was run neither on the 1.2 nor on the 1.3 release builds.
 
 ## Tools
 
@@ -135,25 +173,36 @@ Test command, as CI runs it (`.ci/run` installs what it needs and calls it):
 
     make ci
 
-CI runs both grades in one parallel make of five jobs at three threads each. For the 1.125 GHz grade it
-runs the model tests of 1.0 and of 1.1's patched copy; sign-off's lock, design, bench and mutants on
-`sgc_partition`, `feltre_sgc` (with coverage) and `sgc_partition_wildcard_ports`, and the lock alone on
-`feltre_sgc_wildcard_ports`; the 1.0 partition flow through global placement with its equivalence proof;
-`--early` on the placed partition and top; the floorplan and scan checks of both levels, the four-state
-reset check, the scan shift simulation and the cases of the own checks. The 1.25 GHz grade shares 1.1's
-RTL, so `sgc_partition_1250` and `feltre_sgc_1250` get the lock alone. For the grade CI places the
-partition through global placement, checks its floorplan and scan chains, proves it equal to its RTL and
-runs `--early` on it, then builds the partition's views, places the top, checks it and runs `--early` on
-the top's placed DEF. The top is judged placed rather than synthesized because its shift constraints
-name the scan flops, which exist only after the scan swap. The drop-in check's cases run as well. A clean
-clone of 2c5bb1d with an empty HOME and a bare environment passed in 565 s, beside a whole sign-off
-run (`runs/release-1.2.rst`).
+CI runs both grades and the derivative in one parallel make of five jobs at three threads each. For
+the 1.125 GHz grade it runs the model tests of 1.0 and of 1.1's patched copy; sign-off's lock, design,
+bench and mutants on `sgc_partition`, `feltre_sgc` (with coverage) and `sgc_partition_wildcard_ports`,
+and the lock alone on `feltre_sgc_wildcard_ports`; the 1.0 partition flow through global placement with
+its equivalence proof; `--early` on the placed partition and top; the floorplan and scan checks of both
+levels, the four-state reset check, the scan shift simulation and the cases of the own checks. The
+1.25 GHz grade shares 1.1's RTL, so `sgc_partition_1250` and `feltre_sgc_1250` get the lock alone. For
+the grade CI places the partition through global placement, checks its floorplan and scan chains,
+proves it equal to its RTL and runs `--early` on it, then builds the partition's views, places the top,
+checks it and runs `--early` on the top's placed DEF. The top is judged placed rather than synthesized
+because its shift constraints name the scan flops, which exist only after the scan swap. The drop-in
+check's cases run as well. For the derivative, whose RTL set is its own, CI runs the model tests of its
+patched copy, sign-off's lock, design, bench and mutants on `sgc_partition_r2` and the lock on
+`feltre_sgc_r2`, its partition through global placement with its floorplan and scan check, equivalence
+proof and `--early`, and its placed top with its check and `--early`, and the SRAM row, spare list and
+annotation cases. A clean clone of bf4bfa9 with an empty HOME and a bare environment (`env -i` with
+PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin alone, so the distribution's Python)
+passed in 793 s, beside the release runs (`runs/release-1.3.rst`).
 
 Main targets:
 
-- `make signoff` rebuilds the 1.0 layouts and the ECO of 1.1 on them, builds the 1.25 GHz grade in full,
-  runs every own check of both grades, the sign-off command on the grade's two configurations and on
-  1.1's two, each partition before its top, and the hand-off. It fails at the end if any step failed.
+- `make signoff` runs `make signoff-derivative` and then `make signoff-grades`; each can also run alone
+  in a clean clone. `signoff-derivative` builds the derivative, runs its own checks, signs off its
+  partition and then its top, and writes its hand-off. `signoff-grades` rebuilds the 1.0 layouts and the
+  ECO of 1.1 on them, builds the 1.25 GHz grade in full, runs every own check of both grades, the
+  sign-off command on the grade's two configurations and on 1.1's two, each partition before its top,
+  and the hand-off. Each fails at the end if any step failed. `SIGNOFF_WRAP` goes in front of every
+  sign-off run (for example a lock that keeps two clones' runs from overlapping).
+- `make GRADE=r2 TARGET` runs any stage or check of the derivative (for example `part-gds part-views`,
+  `top-gds`, `flat-timing clock-report`, `part-check top-check`, `part-spares top-spares`, `handoff`).
 - `make signoff-1.0` signs off the 1.0 configurations on the 1.0 layouts.
 - `make GRADE=1250 TARGET` runs any stage or check of the grade (for example `part-gds part-views`,
   `top-gds`, `flat-timing clock-report`, `part-check top-check`, `scan-shift xcheck`).
@@ -163,7 +212,7 @@ Main targets:
   the top's database of 1.1 with it; `make eco-paths` reports the rule compare path before and after.
 - `make eco-flat-timing eco-clock-report` times both levels of 1.1 flat and writes the clock report.
 - `make handoff` writes the hand-off of 1.1 to `build/handoff/` and of the 1.25 GHz grade to
-  `build/1250/handoff/`, and fails on a missed partition budget or a stand-alone constraint file that
+  `build/1250/handoff/` (`make GRADE=r2 handoff` the derivative's to `build/r2/handoff/`), and fails on a missed partition budget or a stand-alone constraint file that
   does not give the flow's slacks.
 - `make scan-shift xcheck reset-proof` run the scan shift simulation, the four-state reset check and the
   reset-length proof.
