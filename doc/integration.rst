@@ -586,9 +586,11 @@ These hand-off figures rest on the SRAM's typical-only model, timed with a
 Hand-off
 --------
 
-``make handoff`` builds the hand-off of both grades from a clean checkout,
-release 1.1's into ``build/handoff`` and the 1.25 GHz grade's into
-``build/1250/handoff``. Each holds:
+``make handoff`` builds the hand-off of both grades and of the two-rule
+derivative from a clean checkout, release 1.1's into ``build/handoff``, the
+1.25 GHz grade's into ``build/1250/handoff`` and the derivative's into
+``build/r2/handoff``, which also holds the spare lists of both levels. Each
+holds:
 
 - the top's GDS with the four partitions merged in (``feltre_sgc.gds``) and
   the partition's GDS,

@@ -23,10 +23,16 @@ HANDOFF_TOP_GDS := $(TOP_DIR)/6_final.gds
 HANDOFF_FLAT_DIR := $(FLAT_DIR)
 endif
 
-.PHONY: handoff handoff-cases
+.PHONY: handoff handoff-grades handoff-cases
 
-# Without GRADE, both grades are handed off, each into its own folder.
-handoff: $(HANDOFF)/contents.txt
+# Without GRADE, both grades and the derivative are handed off, each into its own folder, and
+# handoff-grades hands off the two grades alone.
+handoff: handoff-grades
+ifeq ($(GRADE),)
+	$(DERIVATIVE_MAKE) handoff
+endif
+
+handoff-grades: $(HANDOFF)/contents.txt
 	@cat $(HANDOFF)/contents.txt
 ifeq ($(GRADE),)
 	$(GRADE_MAKE) handoff

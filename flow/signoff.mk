@@ -79,7 +79,7 @@ signoff-grades: part-gds part-views eco-part-gds eco-part-views eco-part-image e
 	$(call signoff_level,feltre_sgc_1250); \
 	$(call signoff_level,sgc_partition_$(ECO)); \
 	$(call signoff_level,feltre_sgc_$(ECO)); \
-	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(MAKE) handoff-grades || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff-grades: failed:$$failed"; exit 1; fi; \
 	echo "signoff-grades: both grades: every own check and the hand-off passed, and no sign-off run" \
 	  "failed; a SIGNOFF OPEN verdict also exits 0, so each level's verdict is its SIGNOFF line above"

@@ -211,8 +211,9 @@ Main targets:
 - `make eco-part eco-part-gds eco-part-views` makes the ECO partition of 1.1, and `make eco-top eco-top-gds`
   the top's database of 1.1 with it; `make eco-paths` reports the rule compare path before and after.
 - `make eco-flat-timing eco-clock-report` times both levels of 1.1 flat and writes the clock report.
-- `make handoff` writes the hand-off of 1.1 to `build/handoff/` and of the 1.25 GHz grade to
-  `build/1250/handoff/` (`make GRADE=r2 handoff` the derivative's to `build/r2/handoff/`), and fails on a missed partition budget or a stand-alone constraint file that
+- `make handoff` writes the hand-off of 1.1 to `build/handoff/`, of the 1.25 GHz grade to
+  `build/1250/handoff/` and of the derivative to `build/r2/handoff/` (`make handoff-grades` the first
+  two alone, `make GRADE=r2 handoff` the derivative's alone), and fails on a missed partition budget or a stand-alone constraint file that
   does not give the flow's slacks.
 - `make scan-shift xcheck reset-proof` run the scan shift simulation, the four-state reset check and the
   reset-length proof.
