@@ -69,7 +69,11 @@ took 4,793 s (80 minutes), exited 0, passed every own check of the derivative an
      - +9.3 at FF in both modes
      - 1.29% together
 
-``signoff run --release`` on the same build gave SIGNOFF PASS on ``sgc_partition_r2`` (28 checks).
+``signoff run --release`` on the same build gave SIGNOFF PASS on ``sgc_partition_r2`` (28 checks) and
+``feltre_sgc_r2`` (30 checks), so the derivative is signed off at the release bars.
+
+After the release commit, ``make handoff`` also hands off the derivative, and ``make handoff-grades``
+hands off the two grades alone (82cdeba).
 
 Release 1.2
 -----------

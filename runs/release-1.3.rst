@@ -174,3 +174,49 @@ The partition's DEF, the top's DEF and every flat timing summary of this run equ
 build byte for byte, so the figures above are this run's. The runs wrote 14 and 15 figures of the
 derivative to ``runs/signoff.csv``.
 
+The frozen check of 1.1's top was also tried on its own with signoff 1.6d (``--only frozen`` on the
+release build of 1.2), and stopped with the same message ("incompatible database schema revision
+0.139 > 0.129"), so its ``tool:`` row in ``signoff/pending`` stays.
+
+Release bars
+------------
+
+``signoff run --release`` ran on the derivative's two configurations of the derivative clone's build,
+each with its own ``--out`` and under the same lock::
+
+    SIGNOFF PASS sgc_partition_r2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS feltre_sgc_r2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's run took 837 s and the top's 2,333 s (excerpts in
+``runs/reports/signoff_*_r2_release.txt``). The record check found every figure of the derivative in
+``runs/signoff.csv``. The release bars were not run again on the grades.
+
+CI
+--
+
+``.ci/run`` ran in a clean clone of 6739090 with an empty HOME and ``env -i`` with the machine's PATH, and
+passed in 757 s beside the release runs. With the distribution's Python first on the path, its registry
+install of pytest was refused (externally managed), so ``.ci/run`` now installs pytest from the
+distribution as well (bf4bfa9). A clean clone of bf4bfa9 with an empty HOME and ``env -i`` with
+``PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin`` alone then passed in 793 s, also
+beside the release runs (excerpt in ``runs/reports/ci_release-1.3.txt``). It ran the derivative's model
+tests (31 passed), sign-off's lock, design, bench and mutants on its partition and the lock on its top,
+its partition through global placement with its floorplan and scan check, equivalence proof and
+``--early``, its placed top with its check and ``--early``, and the SRAM row, spare list and annotation
+cases, besides everything it ran for release 1.2.
+
+After the release commit
+------------------------
+
+``make handoff`` now hands off the derivative too, after both grades, and ``make handoff-grades``, which
+``signoff-grades`` now calls, hands off the two grades as ``make handoff`` did at 6739090 (82cdeba).
+
+Not run, and open
+-----------------
+
+- ``make signoff-1.0`` was not run on this release's builds.
+- The derivative's limits carry no die area goal yet. The project's top check holds its die and ratio
+  until the specification's limits take it.
+- The spare-cell ECO procedure was not rehearsed on a routed layout.
+- The grade's top IR drop stays at 1.53%, since only the derivative's spine grid changed.
+- 1.1's top stays OPEN on its frozen ``tool:`` row, and is not signed off.

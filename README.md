@@ -33,7 +33,9 @@ Release 1.3 is built from commit 6739090. Its release run was split by design in
 that commit beside the locked folder, each with an empty build folder, with the sign-off runs of both
 clones kept one at a time by a lock (`SIGNOFF_WRAP`). `make signoff-derivative` took 4,793 s (80 minutes)
 and gave SIGNOFF PASS on `sgc_partition_r2` (27 checks) and `feltre_sgc_r2` (29 checks);
-every own check of the derivative passed and its hand-off was written.
+every own check of the derivative passed and its hand-off was written. `signoff run --release` on the
+same build passed at both levels (SIGNOFF PASS `sgc_partition_r2`, 28 checks, and `feltre_sgc_r2`, 30
+checks), so the derivative is signed off at the release bars.
 
 ## Release 1.2
 
