@@ -1040,8 +1040,9 @@ The derivative is the RTL of release 1.1 with ``RULES_PER_LEAF`` at 2, the
 low end of the range that the architecture accepts, for a smaller chip. The
 leaf store keeps one SRAM per partition (leaf half 0), so a partition holds
 eight SRAMs and the block 32. Ports, the latency of 37 cycles, throughput,
-clocks, modes and every limit are those of 1.1 at 1.125 GHz. It is a new base
-layer, so both levels carry spare cells.
+clocks and modes are those of 1.1 at 1.125 GHz, and so are its limits, apart
+from the cell ceilings and the die area goal, which its limits take once its
+outline is frozen. It is a new base layer, so both levels carry spare cells.
 
 The function is that of 1.1 for tables of at most two rules per leaf. A write
 to leaf half 1 is accepted on the ring and changes nothing, a response's rule
