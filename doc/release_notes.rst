@@ -72,6 +72,12 @@ took 4,793 s (80 minutes), exited 0, passed every own check of the derivative an
 ``signoff run --release`` on the same build gave SIGNOFF PASS on ``sgc_partition_r2`` (28 checks) and
 ``feltre_sgc_r2`` (30 checks), so the derivative is signed off at the release bars.
 
+``make signoff-grades`` in the other clone took 15,088 s (251 minutes, part of it waiting on the lock while the derivative's sign-off runs held it) and gave release 1.2's verdicts again, on
+layouts equal to 1.2's byte for byte: SIGNOFF PASS on ``sgc_partition_1250`` (27 checks),
+``feltre_sgc_1250`` (29) and ``sgc_partition_wildcard_ports`` (29), and SIGNOFF OPEN on
+``feltre_sgc_wildcard_ports``, whose frozen check sign-off's OpenROAD still can't run. Every own check of
+both grades passed and their hand-off was written.
+
 After the release commit, ``make handoff`` also hands off the derivative, and ``make handoff-grades``
 hands off the two grades alone (82cdeba).
 

@@ -210,3 +210,13 @@ has not run.
      - 0
      - 0 on the sampled windows
      - 2,650.7 (partition), 1,554.0 (top)
+   * - :doc:`release-1.3`
+     - 6739090, two clean clones (derivative, both grades)
+     - derivative and both grades, both levels, flat
+     - GDS of the derivative and of both grades, every own check, whole sign-off of six configurations, hand-off of all three, --release on the derivative
+     - derivative: +57.4 (partition), +138.9 (top), +68.1 flat; grades as at 1.2
+     - 0
+     - derivative: +8.6, +12.7, +9.3 flat (FF); grades as at 1.2
+     - 0
+     - 0 on the sampled windows
+     - 2,650.7 (partition), 1,554.0 (top)

@@ -174,6 +174,23 @@ The partition's DEF, the top's DEF and every flat timing summary of this run equ
 build byte for byte, so the figures above are this run's. The runs wrote 14 and 15 figures of the
 derivative to ``runs/signoff.csv``.
 
+``make signoff-grades`` ran release 1.2's run in the other clone: it rebuilt the 1.0 layouts and made the
+ECO of 1.1 on them, built the 1.25 GHz grade in full, ran every own check of both grades, signed off
+their four configurations with ``--record`` and wrote their hand-off. It took 15,088 s (251 minutes,
+part of it waiting on the lock while the derivative's sign-off runs held it) and exited 0. Every layout it built equals release 1.2's byte for byte (the final DEFs of the 1.0 top, the
+ECO partition of 1.1 and both levels of the grade), and so do the flat timing summaries and the figures
+of every sign-off run, so release 1.2's figures stand for both grades. Its verdicts (excerpts in
+``runs/reports/signoff_*_release-1.3.txt``)::
+
+    SIGNOFF PASS sgc_partition_1250: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS feltre_sgc_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS sgc_partition_wildcard_ports: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN feltre_sgc_wildcard_ports (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+
+The one figure that moved is the hold-cell share, which now counts every delay cell whatever its name:
+2.99% in the grade's partition (2.42% by name at 1.2), 2.66% in 1.1's partition (2.25%), and 4.60% at
+both tops, where no port buffer had become a delay cell.
+
 The frozen check of 1.1's top was also tried on its own with signoff 1.6d (``--only frozen`` on the
 release build of 1.2), and stopped with the same message ("incompatible database schema revision
 0.139 > 0.129"), so its ``tool:`` row in ``signoff/pending`` stays.
@@ -189,7 +206,8 @@ each with its own ``--out`` and under the same lock::
 
 The partition's run took 837 s and the top's 2,333 s (excerpts in
 ``runs/reports/signoff_*_r2_release.txt``). The record check found every figure of the derivative in
-``runs/signoff.csv``. The release bars were not run again on the grades.
+``runs/signoff.csv``. The release bars were not run again on the grades, whose layouts and sign-off figures equal release
+1.2's, where the grade passed them and 1.1's top failed on its frozen item alone.
 
 CI
 --

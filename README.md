@@ -35,7 +35,11 @@ clones kept one at a time by a lock (`SIGNOFF_WRAP`). `make signoff-derivative` 
 and gave SIGNOFF PASS on `sgc_partition_r2` (27 checks) and `feltre_sgc_r2` (29 checks);
 every own check of the derivative passed and its hand-off was written. `signoff run --release` on the
 same build passed at both levels (SIGNOFF PASS `sgc_partition_r2`, 28 checks, and `feltre_sgc_r2`, 30
-checks), so the derivative is signed off at the release bars.
+checks), so the derivative is signed off at the release bars. `make signoff-grades` in the other clone
+took 15,088 s (251 minutes, part of it waiting on the lock while the derivative's sign-off runs held it) and gave the verdicts of release 1.2 again: SIGNOFF PASS on `sgc_partition_1250`,
+`feltre_sgc_1250` and `sgc_partition_wildcard_ports`, and SIGNOFF OPEN on `feltre_sgc_wildcard_ports` on
+its frozen tool row alone; every own check of both grades passed and their hand-off was written. Every
+layout it built equals release 1.2's byte for byte.
 
 ## Release 1.2
 
@@ -62,7 +66,8 @@ top of 1.1 is not signed off.
 
 The 1.125 GHz and 1.25 GHz columns come from the release run of 1.2 (2c5bb1d), `make signoff` in a clean
 clone with an empty build folder; the 1.125 GHz column measures the layouts of release 1.1, which that
-run rebuilt. The derivative's column comes from its release run of 1.3 (6739090), whose layouts equal
+run rebuilt. The grades' release run of 1.3 (6739090) rebuilt both byte for byte with the same sign-off
+figures, and only their hold-cell share moved, since it now counts every delay cell. The derivative's column comes from its release run of 1.3 (6739090), whose layouts equal
 those of its first build byte for byte.
 Slack is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, hold also at FF. SRAM
 paths, power and IR drop rest on a typical-only SRAM model and are estimates. Run records are in `runs/`,
@@ -80,7 +85,7 @@ and `runs/index.rst` lists them.
 | Request input, response output, ring ports | 400 ps, 445 ps, 2.0 ns | constrained as required | constrained as required | constrained as required | `constraints/feltre_sgc*.func.sdc`, sign-off of the top |
 | Clock insertion, flat | at most 595 ps | 310.2 ps at SS, 213.3 ps at FF | 317.5 ps at SS, 217.5 ps at FF | 327.2 ps at SS, 219.8 ps at FF | `make eco-clock-report`, `make GRADE=1250 clock-report`, `make GRADE=r2 clock-report`, `make handoff` |
 | Clock skew, flat | at most 100 ps over every flop and SRAM clock pin | 42.0 ps at SS, 36.8 ps at FF over 19,484 sinks | 49.9 ps at SS, 40.4 ps at FF over 19,484 sinks | 46.3 ps at SS, 34.7 ps at FF over 19,044 sinks, spare registers included | as above |
-| Hold buffers | under 10% of cell area | 2.25% in the partition, 4.60% of the top's own | 2.42% in the partition, 4.60% of the top's own | 2.85% in the partition, 5.65% of the top's own, every delay cell counted | final stage of each level |
+| Hold buffers | under 10% of cell area | 2.66% in the partition, 4.60% of the top's own, every delay cell counted (2.25% by name at 1.2) | 2.99% in the partition, 4.60% of the top's own, every delay cell counted (2.42% by name at 1.2) | 2.85% in the partition, 5.65% of the top's own, every delay cell counted | final stage of each level |
 | Partition utilization | 53% | 53.1% at global placement | 53.1% at global placement in 1.1's outline | 53.0% at global placement with spares in its own outline | `make part-check`, `make GRADE=r2 part-check` |
 | Channels between partitions | at most 12 um | 11.868 um | 11.868 um | 11.976 um | `make top-check-final` |
 | SLVT share | at most 32% of cells | 2.11% in the partition, 4.1% at the top | 3.34% in the partition, 4.46% at the top | 2.0% in the partition, 4.26% at the top | final stage of each level |
