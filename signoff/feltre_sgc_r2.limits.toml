@@ -87,3 +87,8 @@ max = 0
 figure = "bench_latency_cycles"
 min = 37
 max = 37
+
+[[goal]]
+figure = "die_area_um2"
+min = 139600
+max = 139700
