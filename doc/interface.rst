@@ -218,8 +218,9 @@ When the walk ends with a leaf hit at address ``L``, the leaf word at ``L`` is
 read. It holds ``RULES_PER_LEAF`` rules (planned 4, allowed 2 to 4). Rules 0
 and 1 are in leaf half 0 (bits 63:0 and 127:64), rules 2 and 3 in leaf half 1.
 With two rules per leaf, as in the two-rule derivative, there is no leaf half
-1. The rule number is then 0 or 1, so its bit 1 in ``rsp_rule`` reads 0, and
-the ring does not tell the part from one with four rules.
+1. The rule number is then 0 or 1, so its bit 1 in ``rsp_rule`` reads 0. The
+ring's status read gives the part's rules per leaf (see Parts and the
+rules-per-leaf code).
 
 .. list-table:: Rule (64 bits)
    :header-rows: 1
@@ -406,7 +407,14 @@ A taken read leaves with its data words replaced by the status mirror:
      - 2
      - write busy, as seen from the ring side
    * - 1
-     - 31:3
+     - 7:3
+     - zero
+   * - 1
+     - 11:8
+     - rules-per-leaf code: 0 four rules, 1 two rules, 2 to 15 reserved (see
+       Parts and the rules-per-leaf code)
+   * - 1
+     - 31:12
      - zero
    * - 2
      - 8p+7 : 8p
@@ -418,6 +426,50 @@ A taken read leaves with its data words replaced by the status mirror:
 The sticky drop bit is cleared as word 1 of a taken read leaves, unless a new
 drop is recorded in the same ring cycle. The counters are those of the core,
 seen through synchronizers, so a count can lag the core by a few ring cycles.
+
+The rules-per-leaf code is a constant of the part. It is written into word 1
+of every taken read, whatever the core's state, like the other fields of the
+mirror; a read that is not taken, or a refused frame, keeps its data.
+
+Parts and the rules-per-leaf code
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Word 1, bits 11:8, of a taken read gives ``RULES_PER_LEAF`` of the part's
+partitions. Every part released before the field read zero there, and all of
+them but one hold four rules per leaf, so 0 means four rules.
+
+.. list-table:: Rules-per-leaf code by part and release
+   :header-rows: 1
+
+   * - Part
+     - Release
+     - Rules per leaf
+     - Bits 11:8
+     - Use
+   * - ``feltre_sgc`` (1.125 GHz)
+     - 1.0, 1.1
+     - 4
+     - 0
+     - in use
+   * - ``feltre_sgc`` 1.25 GHz grade
+     - 1.2
+     - 4
+     - 0
+     - in use
+   * - two-rule derivative ``feltre_sgc_r2``
+     - 1.3
+     - 2
+     - 0, which reads as four rules
+     - withdrawn: no part is built from its metal layers
+   * - two-rule derivative ``feltre_sgc_r2`` with the metal-only change
+       ``rule_count``
+     - 1.4
+     - 2
+     - 1
+     - in use
+
+Codes 2 to 15 are reserved; software treats a reserved code as a part that it
+does not know and loads no leaves into it.
 
 A taken write that arrives whole is handed to the core and performed. A frame
 is cut short by a cycle with ``ring_in_valid`` low or by a new start before its
