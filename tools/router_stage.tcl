@@ -11,6 +11,9 @@ set stage_checks {
     finish.tcl {placement clocked timed power_grid routed route_violations}
     layout_eco.tcl {placement clocked timed power_grid routed route_violations}
     top_eco.tcl {placement clocked timed power_grid routed route_violations}
+    netlist_eco.tcl {placement clocked timed power_grid}
+    route_eco.tcl {routed route_violations}
+    final_eco.tcl {placement clocked timed power_grid routed route_violations}
     views.tcl {}
 }
 
@@ -42,8 +45,14 @@ if {[info exists ::env(CORNERS)]} {
 
 # The technology LEF gives M5 and Pad density limits, which no step of the router holds (DRT-9890). The
 # kit's KLayout deck has no density rule either.
-if {[file tail $::env(STAGE_SCRIPT)] in {route_detail.tcl finish.tcl layout_eco.tcl top_eco.tcl}} {
+if {[file tail $::env(STAGE_SCRIPT)] in {route_detail.tcl finish.tcl layout_eco.tcl top_eco.tcl route_eco.tcl final_eco.tcl}} {
     lappend allowed DRT-9890
+}
+
+# The scratch session of a metal-only change reads no Liberty and routes its few nets without timing
+# (GRT-0300, GRT-0301).
+if {[file tail $::env(STAGE_SCRIPT)] eq "route_eco.tcl"} {
+    lappend allowed GRT-0300 GRT-0301
 }
 
 # A timing model keeps no exception with -through or -to (LPN-0006). The top's are the bounds of its

@@ -7,6 +7,7 @@ SIM_OUT := $(GRADE_BUILD)/sim
 
 # The partition's build folder and the RTL folder: 1.0's, the ECO's for release 1.1, or the grade's.
 SIM_PART_DIR := $(GRADE_BUILD)/sgc_partition
+SIM_TOP_DIR := $(GRADE_BUILD)/feltre_sgc
 SIM_RTL := rtl
 
 # Four states from X. Netlists use the kit's cell models without their specify blocks. A run that
@@ -44,7 +45,7 @@ scan-shift-part:
 	  $(addprefix --lef ,$(SCAN_PART_LEFS)))
 
 scan-shift-top:
-	$(call scan_shift_run,$(SIM_OUT)/scan/top,--module feltre_sgc --level-dir $(GRADE_BUILD)/feltre_sgc \
+	$(call scan_shift_run,$(SIM_OUT)/scan/top,--module feltre_sgc --level-dir $(SIM_TOP_DIR) \
 	  --partition-dir $(SIM_PART_DIR) $(addprefix --lef ,$(SCAN_TOP_LEFS) $(SRAM_LEF)))
 
 # Cases made from each level's latest netlist: each bad one must fail on its own chains, and the good
