@@ -66,7 +66,8 @@ $(RULE_COUNT_STAMPS)/netlist: $(TOP_DIR)/6_final.odb FORCE
 $(RULE_COUNT_TOP_DIR)/6_1_netlist.odb: $(RULE_COUNT_STAMPS)/netlist
 	@mkdir -p $(RULE_COUNT_LOGS) $(RULE_COUNT_REPORTS)
 	$(call run_logged,$(TOP_ROUTED_ENV) IN_DB=$(TOP_DIR)/6_final.odb OUT_DB=$@ OUT_DEF=$(RULE_COUNT_TOP_DIR)/6_1_netlist.def \
-	  TOUCHED_NETS=$(RULE_COUNT_TOP_DIR)/touched_nets.txt SPARE_REPORT=$(RULE_COUNT_REPORTS)/spare_choice.tsv \
+	  TOUCHED_NETS=$(RULE_COUNT_TOP_DIR)/touched_nets.txt TAKEN_SPARES=$(RULE_COUNT_TOP_DIR)/taken_spares.txt \
+	  SPARE_REPORT=$(RULE_COUNT_REPORTS)/spare_choice.tsv \
 	  $(call router_run,eco/$(RULE_COUNT)/netlist_eco.tcl),$(RULE_COUNT_LOGS)/6_1_netlist.log)
 
 $(RULE_COUNT_STAMPS)/route: $(RULE_COUNT_TOP_DIR)/6_1_netlist.odb FORCE
@@ -146,6 +147,12 @@ $(RULE_COUNT_FLAT_DIR)/clock_report.txt: $(RULE_COUNT_FLAT_DIR)/func_$(SETUP_COR
 	$(PYTHON) scripts/clock_report.py $(RULE_COUNT_FLAT_DIR)/clock_arrivals.tsv --def $(RULE_COUNT_TOP_DIR)/6_final.def \
 	  --report $@ --handoff $(RULE_COUNT_FLAT_DIR)/clock_handoff.tsv
 
+# SPARE LIST
+# The top's spares as at 1.3, with the taken gate marked: it must have left its tie net and be in use.
+$(RULE_COUNT_REPORTS)/6_final.spares.tsv: $(RULE_COUNT_TOP_DIR)/6_final.odb flow/scripts/spare_list.py
+	$(SPARE_LIST) --def $(RULE_COUNT_TOP_DIR)/6_final.def $(addprefix --lef ,$(TOP_LEF_FILES)) \
+	  --cells "$(TOP_SPARE_CELLS)" --taken "$$(paste -sd, $(RULE_COUNT_TOP_DIR)/taken_spares.txt)" --tsv $@
+
 # SIMULATIONS
 # The scan shift through every chain of the changed top, whose chains are those of 1.3, and the
 # four-state reset check on the patched RTL and on the changed top's netlist.
@@ -159,7 +166,7 @@ endif
 .PHONY: rule-count-top rule-count-flat rule-count-simulations
 
 rule-count-top: rule-count-sources
-	$(DERIVATIVE_MAKE) $(addprefix $(RULE_COUNT_DIR)/$(TOP)/,1_synth.v 6_final.gds reports/layout.png)
+	$(DERIVATIVE_MAKE) $(addprefix $(RULE_COUNT_DIR)/$(TOP)/,1_synth.v 6_final.gds reports/layout.png reports/6_final.spares.tsv)
 
 rule-count-flat: rule-count-top
 	$(DERIVATIVE_MAKE) $(foreach run,$(FLAT_RUNS),$(RULE_COUNT_DIR)/flat/$(run).summary.txt) $(RULE_COUNT_DIR)/flat/clock_report.txt

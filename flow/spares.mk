@@ -40,17 +40,17 @@ top-spares: $(TOP_DIR)/$(SPARE_STAGE).odb
 SPARE_CASES := tests/cases/spares
 
 spares-cases:
-	grep -v '^#' $(SPARE_CASES)/cases.txt | while read -r name outcome; do \
+	grep -v '^#' $(SPARE_CASES)/cases.txt | while read -r name outcome arguments; do \
 	  status=0; \
 	  $(SPARE_LIST) --def $(SPARE_CASES)/$$name.def $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) \
-	    --cells "$$(grep -v '^#' $(SPARE_CASES)/cells.txt)" > $(BUILD)/spares_case.log 2>&1 || status=$$?; \
+	    --cells "$$(grep -v '^#' $(SPARE_CASES)/cells.txt)" $$arguments > $(BUILD)/spares_case.log 2>&1 || status=$$?; \
 	  if [ $$outcome = pass ]; then \
 	    [ $$status = 0 ] || { cat $(BUILD)/spares_case.log; echo "$$name: should pass"; exit 1; }; \
 	  else \
 	    { [ $$status = 1 ] && grep -qF "FAIL $$outcome:" $(BUILD)/spares_case.log; } \
 	      || { cat $(BUILD)/spares_case.log; echo "$$name: should fail on $$outcome"; exit 1; }; \
 	  fi; \
-	  echo "$$name: $$outcome as expected"; \
+	  echo "$$name $$arguments: $$outcome as expected"; \
 	done
 
 # HAND-OFF

@@ -75,6 +75,9 @@ if {$choice eq ""} {
     error "no spare matches $::env(ECO_SPARE_PATTERN)"
 }
 puts [format "eco: spare %s, %.3f um of wire estimated" [$choice getName] [expr {double($best) / $dbu}]]
+set list [open $::env(TAKEN_SPARES) w]
+puts $list [$choice getName]
+close $list
 
 # REWIRING
 # The spare and its tie net lose dont_touch, and its inputs leave the tie net. B1 and B2 both take the

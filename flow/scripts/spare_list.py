@@ -77,6 +77,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
 parser.add_argument("--cells", required=True, help="the level's spare setting: kind:master:count words")
 parser.add_argument("--tsv", help="spare list to write")
+parser.add_argument("--taken", default="", help="spares that a metal-only change has taken, comma-separated")
 args = parser.parse_args()
 
 # EXPECTED SPARES
@@ -103,6 +104,9 @@ for kind, (master, count) in kinds.items():
         else:
             expected[f"spare_{kind}_{cluster}_{numbers.get(cluster, 0)}"] = (kind, master, cluster)
             numbers[cluster] = numbers.get(cluster, 0) + 1
+taken_spares = {name for name in args.taken.split(",") if name}
+for name in sorted(taken_spares - set(expected)):
+    report(False, f"taken/{name}", "is no spare gate of the setting")
 
 # DESIGN
 for path in args.lef + [args.def_file]:
@@ -188,6 +192,17 @@ for name in sorted(set(expected) & set(spares)):
         net = pins["QN"].getNet()
         stray = chain_only(net) if net is not None else ["no net"]
         report(not stray, f"chain/{name}/QN", f"loads outside the scan chain {' '.join(stray[:5])}")
+    elif name in taken_spares:
+        # A taken gate has left its tie net: every input is driven by the logic, and its output is loaded.
+        report(kind not in ("tielo", "tiehi"), f"taken/{name}", "a tie cell is not taken")
+        for iterm in inputs:
+            pin = iterm.getMTerm().getName()
+            net = iterm.getNet()
+            report(net is not None and driver(net) is not None and (tie_net is None or net.getName() != tie_net.getName()),
+                   f"taken/{name}/{pin}", "floating" if net is None else f"on {net.getName()}, driven by {driver(net)}")
+        for iterm in outputs:
+            net = iterm.getNet()
+            report(net is not None and loads(net, iterm), f"taken/{name}/{iterm.getMTerm().getName()}", "drives nothing")
     else:
         for iterm in inputs:
             pin = iterm.getMTerm().getName()
@@ -204,12 +219,12 @@ for name in sorted(set(expected) & set(spares)):
             report(not taken, f"unloaded/{name}/{iterm.getMTerm().getName()}", f"drives {' '.join(taken[:5])}")
 
     lines.append([name, actual.getName(), kind, cluster[0], f"{um(box.xMin()):.3f}", f"{um(box.yMin()):.3f}",
-                  inst.getOrient(), status, ",".join(sorted(tied)) or "-"])
+                  inst.getOrient(), status, ",".join(sorted(tied)) or "-", "taken" if name in taken_spares else "spare"])
 
 # LIST
 if args.tsv:
     with open(args.tsv, "w") as stream:
-        stream.write("instance\tmaster\tkind\tside\tx_um\ty_um\torientation\tstatus\ttie_net\n")
+        stream.write("instance\tmaster\tkind\tside\tx_um\ty_um\torientation\tstatus\ttie_net\tuse\n")
         for line in lines:
             stream.write("\t".join(line) + "\n")
 counts = {}
@@ -219,6 +234,6 @@ print("spares by kind, west and east: " + ", ".join(f"{kind} {west}+{east}" for 
 area = sum(um(spares[name].getMaster().getWidth()) * um(spares[name].getMaster().getHeight())
            for name in expected if name in spares)
 print(f"spare list {args.def_file}: {len(set(expected) & set(spares))} of {len(expected)} spares, {area:.2f} um2, "
-      f"{clusters} clusters")
+      f"{clusters} clusters, {len(taken_spares)} taken")
 print(f"spare list: {'FAIL, ' + str(len(failures)) + ' items' if failures else 'PASS'}")
 sys.exit(1 if failures else 0)

@@ -102,15 +102,30 @@ def unchained(components, nets, pins):
     nets["spare_reg_w0_0_qn"].append(("u_use", "A"))
 
 
-CASES = [("good", None, "pass"),
-         ("missing", missing, "present/spare_nand2_e0_1"),
-         ("floating", floating, "tied/spare_nand2_w0_0/B"),
-         ("driven", driven, "tied/spare_inv_e0_0/A"),
-         ("loaded", loaded, "unloaded/spare_nand2_w0_1/Y"),
-         ("unchained", unchained, "chain/spare_reg_w0_0/QN")]
+def taken(components, nets, pins):
+    nets["spare_low_w0"].remove(("spare_nand2_w0_1", "A"))
+    nets["spare_low_w0"].remove(("spare_nand2_w0_1", "B"))
+    nets["flop_q"].append(("spare_nand2_w0_1", "A"))
+    nets["d_in"].append(("spare_nand2_w0_1", "B"))
+    nets["spare_use"] = [("spare_nand2_w0_1", "Y"), ("PIN", "q_spare")]
+    pins["q_spare"] = "OUTPUT"
+
+
+# A metal-only change names the spares that it took: they must have left the tie net and be in use.
+TAKEN = "--taken spare_nand2_w0_1"
+
+CASES = [("good", None, "pass", ""),
+         ("missing", missing, "present/spare_nand2_e0_1", ""),
+         ("floating", floating, "tied/spare_nand2_w0_0/B", ""),
+         ("driven", driven, "tied/spare_inv_e0_0/A", ""),
+         ("loaded", loaded, "unloaded/spare_nand2_w0_1/Y", ""),
+         ("unchained", unchained, "chain/spare_reg_w0_0/QN", ""),
+         ("taken", taken, "pass", TAKEN),
+         ("untaken", None, "taken/spare_nand2_w0_1/A", TAKEN),
+         ("untied", taken, "tied/spare_nand2_w0_1/A", "")]
 
 if __name__ == "__main__":
-    for name, change, outcome in CASES:
+    for name, change, outcome, extra in CASES:
         design = good_design()
         if change:
             change(*design)
@@ -118,6 +133,6 @@ if __name__ == "__main__":
     with open(os.path.join(HERE, "cells.txt"), "w") as stream:
         stream.write(HEADER + CELLS + "\n")
     with open(os.path.join(HERE, "cases.txt"), "w") as stream:
-        stream.write(HEADER + "# case      outcome\n")
-        for name, change, outcome in CASES:
-            stream.write(f"{name:<11} {outcome}\n")
+        stream.write(HEADER + "# case      outcome                    arguments\n")
+        for name, change, outcome, extra in CASES:
+            stream.write(f"{name:<11} {outcome:<26} {extra}".rstrip() + "\n")
