@@ -75,6 +75,7 @@ include flow/ci.mk
 include flow/grade.mk
 include flow/derivative.mk
 include flow/rule_count.mk
+include flow/rule_count_bench.mk
 include flow/spares.mk
 
 # The partition of the 1.25 GHz grade. The patched sources are made by this make, so that the parallel
