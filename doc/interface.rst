@@ -389,7 +389,7 @@ into the header as it leaves:
 A frame that is not taken leaves with its status and data unchanged. A refused
 frame is forwarded with its data unchanged and has no effect.
 
-A taken read leaves with its data words replaced by the status mirror:
+An accepted read leaves with its data words replaced by the status mirror:
 
 .. list-table:: Read data
    :header-rows: 1
@@ -411,8 +411,8 @@ A taken read leaves with its data words replaced by the status mirror:
      - zero
    * - 1
      - 11:8
-     - rules-per-leaf code: 0 four rules, 1 two rules, 2 to 15 reserved (see
-       Parts and the rules-per-leaf code)
+     - rules-per-leaf code: 0 four rules, 1 two rules, 2 three rules, 3 to 15
+       reserved (see Parts and the rules-per-leaf code)
    * - 1
      - 31:12
      - zero
@@ -423,19 +423,20 @@ A taken read leaves with its data words replaced by the status mirror:
      - 31:0
      - zero
 
-The sticky drop bit is cleared as word 1 of a taken read leaves, unless a new
+The sticky drop bit is cleared as word 1 of an accepted read leaves, unless a new
 drop is recorded in the same ring cycle. The counters are those of the core,
 seen through synchronizers, so a count can lag the core by a few ring cycles.
 
-The rules-per-leaf code is a constant of the part. It is written into word 1
-of every taken read, whatever the core's state, like the other fields of the
-mirror; a read that is not taken, or a refused frame, keeps its data.
+The rules-per-leaf code is a constant of the part. Like the rest of the mirror,
+it is written into word 1 of every accepted read, and a read that is not taken
+or is refused keeps its data. A read that is cut short forwards the words it
+received, each replaced by its word of the mirror as in a whole read.
 
 Parts and the rules-per-leaf code
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Word 1, bits 11:8, of a taken read gives ``RULES_PER_LEAF`` of the part's
-partitions. Every part released before the field read zero there, and all of
+Word 1, bits 11:8, of an accepted read gives the code of ``RULES_PER_LEAF`` of
+the part's partitions: 0 for four rules, 1 for two and 2 for three. Every part released before the field read zero there, and all of
 them but one hold four rules per leaf, so 0 means four rules.
 
 .. list-table:: Rules-per-leaf code by part and release
@@ -468,8 +469,9 @@ them but one hold four rules per leaf, so 0 means four rules.
      - 1
      - in use
 
-Codes 2 to 15 are reserved; software treats a reserved code as a part that it
-does not know and loads no leaves into it.
+No part with three rules per leaf has been built. Codes 3 to 15 are reserved,
+and software treats a reserved code as a part that it does not know and loads
+no leaves into it.
 
 A taken write that arrives whole is handed to the core and performed. A frame
 is cut short by a cycle with ``ring_in_valid`` low or by a new start before its

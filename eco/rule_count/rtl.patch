@@ -28,8 +28,8 @@
  );
  
    // STATUS MIRROR
-+  // Rules-per-leaf code of word 1, bits 11:8: 0 for four rules, 1 for two.
-+  localparam logic [3:0] RULE_CODE = (RULES_PER_LEAF == 2) ? 4'd1 : 4'd0;
++  // Rules-per-leaf code of word 1, bits 11:8: 0 for four rules, 1 for two, 2 for three.
++  localparam logic [3:0] RULE_CODE = (RULES_PER_LEAF == 2) ? 4'd1 : (RULES_PER_LEAF == 3) ? 4'd2 : 4'd0;
 +
    logic [3:0][7:0] parity_gray_sync;
    logic [3:0][7:0] parity_count;
