@@ -23,6 +23,10 @@ HANDOFF_TOP_GDS := $(TOP_DIR)/6_final.gds
 HANDOFF_FLAT_DIR := $(FLAT_DIR)
 endif
 
+# The routed top that the views, timing sessions, pin order and clock report read. Release 1.4's hand-off
+# of the changed top sets it, with the other folders above, on make's command line.
+HANDOFF_ROUTED_TOP := $(TOP_DIR)
+
 .PHONY: handoff handoff-grades handoff-cases
 
 # Without GRADE, both grades and the derivative are handed off, each into its own folder, and
@@ -42,12 +46,12 @@ endif
 # The top's views come from its routed database and extraction, one session a corner, from the
 # functional constraints without their driving cells. Each Liberty view of both levels must carry its
 # corner's name and the nominal conditions of the kit's cells at that corner.
-HANDOFF_ENV = DESIGN=$(TOP) SDC_FILE=$(HANDOFF_WORK)/$(TOP).views.sdc IN_DB=$(TOP_DIR)/6_final.odb \
-  SPEF_FILE=$(TOP_DIR)/6_final.spef CLOCK_TREE_BUILT=1
+HANDOFF_ENV = DESIGN=$(TOP) SDC_FILE=$(HANDOFF_WORK)/$(TOP).views.sdc IN_DB=$(HANDOFF_ROUTED_TOP)/6_final.odb \
+  SPEF_FILE=$(HANDOFF_ROUTED_TOP)/6_final.spef CLOCK_TREE_BUILT=1
 HANDOFF_VIEW_CORNERS := SS TT FF
 kit_lib = $(firstword $(call cell_libs,$(1)))
 
-$(HANDOFF)/$(TOP).lef: $(TOP_DIR)/6_final.odb $(HANDOFF_PART_VIEWS)/$(PART).lef flow/common/views.tcl scripts/view_corners.py
+$(HANDOFF)/$(TOP).lef: $(HANDOFF_ROUTED_TOP)/6_final.odb $(HANDOFF_PART_VIEWS)/$(PART).lef flow/common/views.tcl scripts/view_corners.py
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	sed '/set_driving_cell/d' $(TOP_SDC) > $(HANDOFF_WORK)/$(TOP).views.sdc
 	$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(call run_logged,$(HANDOFF_ENV) \
@@ -71,7 +75,7 @@ HANDOFF_TABLES := $(foreach level,partition flat,$(foreach mode,$(HANDOFF_MODES)
 handoff_word = $(word $(1),$(subst _, ,$(2)))
 handoff_sdc = constraints/$(if $(filter flat,$(1)),$(TOP_DESIGN),$(PART_DESIGN)).$(2).sdc
 
-$(HANDOFF_TABLES): $(HANDOFF_WORK)/%.tsv: $(TOP_DIR)/6_final.odb $(HANDOFF_PART_DIR)/6_final.odb scripts/partition_budgets.tcl scripts/annotation.tcl \
+$(HANDOFF_TABLES): $(HANDOFF_WORK)/%.tsv: $(HANDOFF_ROUTED_TOP)/6_final.odb $(HANDOFF_PART_DIR)/6_final.odb scripts/partition_budgets.tcl scripts/annotation.tcl \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP_DESIGN).$(mode).sdc constraints/$(PART_DESIGN).$(mode).sdc)
 	@mkdir -p $(HANDOFF_WORK)
 	$(call run_logged,BUDGET_LEVEL=$(call handoff_word,1,$*) BUDGET_MODE=$(call handoff_word,2,$*) \
@@ -101,9 +105,9 @@ $(HANDOFF)/$(PART).budgets.tsv: $(HANDOFF_TABLES) scripts/partition_budgets.py
 
 # PIN ORDER
 # Positions from the routed layouts: the partition's own frame, each placed copy and the top's pins.
-$(HANDOFF)/pin_order.csv: $(HANDOFF_PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb scripts/pin_order.py
+$(HANDOFF)/pin_order.csv: $(HANDOFF_PART_DIR)/6_final.odb $(HANDOFF_ROUTED_TOP)/6_final.odb scripts/pin_order.py
 	@mkdir -p $(HANDOFF)
-	$(PYTHON) scripts/pin_order.py --partition-def $(HANDOFF_PART_DIR)/6_final.def --top-def $(TOP_DIR)/6_final.def \
+	$(PYTHON) scripts/pin_order.py --partition-def $(HANDOFF_PART_DIR)/6_final.def --top-def $(HANDOFF_ROUTED_TOP)/6_final.def \
 	  --table $@ --report $(HANDOFF)/pin_order.txt
 
 # CLOCK REPORT
@@ -112,7 +116,7 @@ $(HANDOFF)/clock_report.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)
   scripts/clock_report.py
 	@mkdir -p $(HANDOFF)
 	$(PYTHON) scripts/clock_report.py $(HANDOFF_WORK)/clock_arrivals_$(SETUP_CORNER).tsv --corner $(SETUP_CORNER) \
-	  --also $(HOLD_CORNER)=$(HANDOFF_WORK)/clock_arrivals_$(HOLD_CORNER).tsv --def $(TOP_DIR)/6_final.def \
+	  --also $(HOLD_CORNER)=$(HANDOFF_WORK)/clock_arrivals_$(HOLD_CORNER).tsv --def $(HANDOFF_ROUTED_TOP)/6_final.def \
 	  --report $@ --handoff $(HANDOFF)/clock_handoff.tsv
 
 # LAYOUTS, NETLISTS, EXTRACTIONS AND CONSTRAINTS

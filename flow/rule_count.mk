@@ -159,6 +159,42 @@ $(RULE_COUNT_REPORTS)/6_final.spares.tsv: $(RULE_COUNT_TOP_DIR)/6_final.odb flow
 $(RULE_COUNT_TOP_DIR)/scan_chains.txt: $(RULE_COUNT_TOP_DIR)/6_final.odb
 	cp -p $(TOP_DIR)/scan_chains.txt $@
 
+# LAYER CHANGES
+# Taken from the two GDS files layer by layer, flattened as the mask shop sees them, so that a mask order
+# built from the list is complete. The layers that changed must be exactly these. M1 keeps its mask,
+# because the new V1 vias land inside the cells' M1 pins.
+RULE_COUNT_LAYERS := V1 M2 V2 M3 V3 M4
+GDS_LAYER_CHANGES := $(PYTHON) flow/scripts/gds_layer_changes.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(THREADS)
+
+$(RULE_COUNT_REPORTS)/changed_layers.tsv: $(TOP_DIR)/6_final.gds $(RULE_COUNT_TOP_DIR)/6_final.gds flow/scripts/gds_layer_changes.py
+	$(call run_logged,$(GDS_LAYER_CHANGES) $(TOP_DIR)/6_final.gds $(RULE_COUNT_TOP_DIR)/6_final.gds \
+	  --top $(TOP) --tsv $@ --expect "$(RULE_COUNT_LAYERS)",$(RULE_COUNT_LOGS)/changed_layers.log)
+	@cat $(RULE_COUNT_LOGS)/changed_layers.log
+
+# PICTURES OF THE CHANGED AREA
+# The same windows of both layouts: from the spare cluster to the ring node, and the cluster alone.
+$(RULE_COUNT_REPORTS)/changed_area.png: $(TOP_DIR)/6_final.gds $(RULE_COUNT_TOP_DIR)/6_final.gds flow/scripts/eco_area_image.py
+	$(call run_logged,$(PYTHON) flow/scripts/eco_area_image.py $(TOP_DIR)/6_final.gds $(RULE_COUNT_TOP_DIR)/6_final.gds \
+	  --window 195 250 225 328 --out $@,$(RULE_COUNT_LOGS)/changed_area.log)
+	$(call run_logged,$(PYTHON) flow/scripts/eco_area_image.py $(TOP_DIR)/6_final.gds $(RULE_COUNT_TOP_DIR)/6_final.gds \
+	  --window 200 251 207 257 --out $(RULE_COUNT_REPORTS)/changed_area_spares.png,$(RULE_COUNT_LOGS)/changed_area_spares.log)
+
+ifeq ($(HANDOFF),$(RULE_COUNT_DIR)/handoff)
+$(HANDOFF)/contents.txt: $(HANDOFF)/changed_layers.tsv
+
+$(HANDOFF)/changed_layers.tsv: $(RULE_COUNT_REPORTS)/changed_layers.tsv
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+endif
+
+# FLOORPLAN CHECK
+# The changed top's routed DEF against the derivative's die, ratio, pin band and keep-out.
+.PHONY: rule-count-floorplan
+rule-count-floorplan: $(RULE_COUNT_TOP_DIR)/6_final.odb
+	$(CHECK_FLOORPLAN) top --def $(RULE_COUNT_TOP_DIR)/6_final.def $(addprefix --lef ,$(TOP_LEF_FILES)) \
+	  $(call layer_range,$(TOP_SIGNAL_LAYERS)) $(TOP_CHECK_ARGS)
+
 endif
 
 # TARGETS
@@ -176,3 +212,27 @@ rule-count-simulations: rule-count-top
 	$(DERIVATIVE_MAKE) scan-shift-top SIM_TOP_DIR=$(RULE_COUNT_DIR)/$(TOP) SIM_OUT=$(RULE_COUNT_DIR)/sim
 	$(DERIVATIVE_MAKE) xcheck-rtl xcheck-top SIM_RTL=$(RULE_COUNT_SRC)/rtl XCHECK_TOP_NETLIST=$(RULE_COUNT_DIR)/$(TOP)/6_final.v \
 	  SIM_OUT=$(RULE_COUNT_DIR)/sim
+
+# HAND-OFF
+# As the derivative's, into a folder of its own, from the changed top with the partition of 1.3, with the
+# spare list marking the taken gate and the list of changed layers.
+RULE_COUNT_HANDOFF_SETTINGS = HANDOFF=$(RULE_COUNT_DIR)/handoff HANDOFF_WORK=$(RULE_COUNT_DIR)/handoff_work \
+  HANDOFF_TOP_DIR=$(RULE_COUNT_DIR)/$(TOP) HANDOFF_TOP_GDS=$(RULE_COUNT_DIR)/$(TOP)/6_final.gds \
+  HANDOFF_FLAT_DIR=$(RULE_COUNT_DIR)/flat HANDOFF_ROUTED_TOP=$(RULE_COUNT_DIR)/$(TOP) \
+  FLAT_TOP_NETLIST=$(RULE_COUNT_DIR)/$(TOP)/6_final.v FLAT_TOP_SPEF=$(RULE_COUNT_DIR)/$(TOP)/6_final.spef \
+  SDC_TOP_DIR=$(RULE_COUNT_DIR)/$(TOP) SDC_OUT=$(RULE_COUNT_DIR)/handoff_sdc \
+  HANDOFF_TAKEN_SPARES="$$(paste -sd, $(RULE_COUNT_DIR)/$(TOP)/taken_spares.txt)"
+
+.PHONY: rule-count-handoff rule-count-layers rule-count-floorplan-check gds-layer-cases
+rule-count-floorplan-check: rule-count-top
+	$(DERIVATIVE_MAKE) rule-count-floorplan
+
+rule-count-layers: rule-count-top
+	$(DERIVATIVE_MAKE) $(addprefix $(RULE_COUNT_DIR)/$(TOP)/reports/,changed_layers.tsv changed_area.png)
+
+# The layer comparison must fail on each bad case, naming its layer.
+gds-layer-cases:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/cases/gds_layers/run_cases.py --out $(BUILD)/gds_layer_cases
+
+rule-count-handoff: rule-count-flat
+	$(DERIVATIVE_MAKE) handoff-grades $(RULE_COUNT_HANDOFF_SETTINGS)

@@ -1,9 +1,11 @@
 # SIGN-OFF
-# Release 1.3 signs off the two-rule derivative and gives again the verdicts of release 1.2, the 1.125 GHz
-# grade of release 1.1 and the 1.25 GHz grade. signoff-derivative builds the derivative, runs its own
-# checks, signs off its partition and then its top, whose check of levels reads the partition's report,
-# and hands it off. signoff-grades is release 1.2's run: the 1.0 layouts rebuilt as the ECO's start and
-# the ECO made on them, the 1.25 GHz grade built in full, every own check of both, sign-off of their four
+# Release 1.4 signs off the metal-only change on the two-rule derivative's top, with the derivative's two
+# levels of release 1.3 that it starts from, and keeps the verdicts of releases 1.2 and 1.3 for the
+# 1.125 GHz grade of release 1.1 and the 1.25 GHz grade. signoff-derivative builds the derivative, runs
+# its own checks, signs off its partition and then its top, whose check of levels reads the partition's
+# report, then makes the change on the routed top, runs its own checks, signs it off and hands off both
+# tops. signoff-grades is release 1.2's run: the 1.0 layouts rebuilt as the ECO's start and the ECO made
+# on them, the 1.25 GHz grade built in full, every own check of both, sign-off of their four
 # configurations and their hand-off. make signoff runs both, the derivative first; each can also run
 # alone in a clean clone of its own. SIGNOFF_WRAP goes in front of every sign-off run, for example a lock
 # that keeps the runs of two clones from overlapping. Every step runs even when an earlier one fails, and
@@ -35,13 +37,15 @@ signoff:
 	$(MAKE) signoff-derivative || failed="$$failed derivative"; \
 	$(MAKE) signoff-grades || failed="$$failed grades"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: release 1.3: every own check and the hand-off passed, and no sign-off run failed;" \
+	echo "signoff: release 1.4: every own check and the hand-off passed, and no sign-off run failed;" \
 	  "a SIGNOFF OPEN verdict also exits 0, so each level's verdict is its SIGNOFF line above"
 
 # TWO-RULE DERIVATIVE
 DERIVATIVE_OWN_CHECKS := part-check part-equiv top-check top-check-final unit-sizes part-channels scan-shift xcheck \
   part-spares top-spares
 DERIVATIVE_CASES := derivative-sram-row-cases spares-cases floorplan-cases
+RULE_COUNT_OWN_CHECKS := rule-count-simulations rule-count-layers rule-count-floorplan-check rule-count-bench-1.3 \
+  gds-layer-cases
 
 signoff-derivative: derivative-sources
 	failed=""; \
@@ -55,7 +59,13 @@ signoff-derivative: derivative-sources
 	done; \
 	$(call signoff_level,sgc_partition_$(DERIVATIVE)); \
 	$(call signoff_level,feltre_sgc_$(DERIVATIVE)); \
+	$(MAKE) rule-count-top rule-count-flat || failed="$$failed $(RULE_COUNT)"; \
+	for check in $(RULE_COUNT_OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	$(call signoff_level,feltre_sgc_$(DERIVATIVE)_$(RULE_COUNT)); \
 	$(DERIVATIVE_MAKE) handoff || failed="$$failed handoff/$(DERIVATIVE)"; \
+	$(MAKE) rule-count-handoff || failed="$$failed handoff/$(RULE_COUNT)"; \
 	if [ -n "$$failed" ]; then echo "signoff-derivative: failed:$$failed"; exit 1; fi; \
 	echo "signoff-derivative: every own check and the hand-off passed, and no sign-off run failed;" \
 	  "each level's verdict is its SIGNOFF line above"
@@ -89,9 +99,8 @@ signoff-1.0: part-gds part-views part-image top-gds top-image top-check-final fl
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF_WRAP) signoff run signoff/sgc_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/sgc_partition \
-	  || failed="$$failed sign-off/sgc_partition"; \
-	$(SIGNOFF_WRAP) signoff run signoff/feltre_sgc.toml -j $(SIGNOFF_JOBS) --out build/signoff/feltre_sgc \
-	  || failed="$$failed sign-off/feltre_sgc"; \
+	$(call signoff_level,sgc_partition); \
+	$(call signoff_level,feltre_sgc); \
 	if [ -n "$$failed" ]; then echo "signoff-1.0: failed:$$failed"; exit 1; fi; \
-	echo "signoff-1.0: every level and every own check passed"
+	echo "signoff-1.0: every own check passed, and no sign-off run failed; a SIGNOFF OPEN verdict also" \
+	  "exits 0, so each level's verdict is its SIGNOFF line above"

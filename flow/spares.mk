@@ -67,8 +67,11 @@ endif
 ifneq ($(strip $(TOP_SPARE_CELLS)),)
 $(HANDOFF)/contents.txt: $(HANDOFF)/$(TOP).spares.tsv
 
-$(HANDOFF)/$(TOP).spares.tsv: $(TOP_DIR)/6_final.odb flow/scripts/spare_list.py
+# A metal-only change's hand-off names the spares that it took.
+HANDOFF_TAKEN_SPARES :=
+
+$(HANDOFF)/$(TOP).spares.tsv: $(HANDOFF_ROUTED_TOP)/6_final.odb flow/scripts/spare_list.py
 	@mkdir -p $(HANDOFF)
-	$(SPARE_LIST) --def $(TOP_DIR)/6_final.def $(addprefix --lef ,$(TOP_LEF_FILES)) \
-	  --cells "$(TOP_SPARE_CELLS)" --tsv $@
+	$(SPARE_LIST) --def $(HANDOFF_ROUTED_TOP)/6_final.def $(addprefix --lef ,$(TOP_LEF_FILES)) \
+	  --cells "$(TOP_SPARE_CELLS)" --taken "$(HANDOFF_TAKEN_SPARES)" --tsv $@
 endif
