@@ -1047,10 +1047,11 @@ outline is frozen. It is a new base layer, so both levels carry spare cells.
 The function is that of 1.1 for tables of at most two rules per leaf. A write
 to leaf half 1 is accepted on the ring and changes nothing, a response's rule
 number is 0 or 1, so bit 1 of ``rsp_rule`` reads 0, and a leaf's rules 2 and 3
-of a table built for four rules are lost. Nothing on the ring tells the
-derivative from 1.1, since its RTL is 1.1's with the parameter alone changed,
-so the chip's software must know which part it drives and load two-rule
-leaves (*Feltre-SGC integration notes*, section Two-rule derivative).
+of a table built for four rules are lost. In release 1.3 nothing on the ring
+told the derivative from 1.1, since its RTL is 1.1's with the parameter alone
+changed. Release 1.4 gives the ring's status read a rules-per-leaf code, made
+by a metal-only change on the derivative's top (Rules-per-leaf code, below),
+and withdraws the metal layers of 1.3.
 
 The derivative's changes are patches in ``derivative/r2``, applied to the
 copy that 1.1's patches make: the default of ``RULES_PER_LEAF`` in
@@ -1189,9 +1190,8 @@ The ratio is 1.293, recorded as 1.29, and the die area 139,650 um². The
 upper pair sits 159.936 um (833 pin steps of 0.192 um) above the lower one,
 which makes the channel 11.976 um. The die is frozen, and ``make GRADE=r2
 top-check`` holds it and its ratio to these figures. The specification's
-limits of the derivative carry no die area goal yet, and it is to be added
-there at this outline after the release. Until then the project's check is
-what holds it.
+limits of the derivative carry its die area goal (139,600 to 139,700 um²)
+since release 1.4, so sign-off holds the die as well.
 
 .. list-table:: Partition placement (lower left corner, um)
    :header-rows: 1
@@ -1395,3 +1395,124 @@ The one control mutant that survives at 1.1 (the reset of
 ``u_level1.hit_decode``) survives here too, for the same reason (*Mutants*).
 The floorplan stops on a partition netlist with nine SRAMs (``make
 derivative-sram-row-cases``).
+
+Rules-per-leaf code
+-------------------
+
+The derivative of release 1.3 answers a status read as a four-rule part does,
+so software can't tell it from 1.1 before it loads leaves, and a table built
+for four rules loses rules 2 and 3 without an error. Release 1.4 gives word 1
+of an accepted read a rules-per-leaf code in bits 11:8 (*Feltre-SGC
+interface*, section Parts and the rules-per-leaf code). Zero means four rules,
+because every part released before reads zero there. The derivative returns
+1. Its base layers are taken as taped out, so the code is made by a metal-only
+change on the routed top of 1.3, from the top's spare cells, and the metal
+layers of 1.3 are withdrawn.
+
+Function
+~~~~~~~~
+
+The ring node takes ``RULES_PER_LEAF`` and writes its code into word 1 of
+the mirror, and the derivative's top sets it to 2 (``eco/rule_count``,
+applied after the derivative's patches). The field sits on a byte boundary.
+For code 1 only bit 8 of word 1 changes, so the change is one term on the data
+input of ``ring_out_data[8]``:
+
+- new D = old D, or (a data word outside ring reset) and (a read reply at
+  word 1).
+
+Both terms are nets of 1.3's netlist: ``_03696_`` (the AND of the inverted
+ring reset and the data-word decode) and ``_03686_`` (the AND of
+``reply_read`` and the word-1 decode). Their product is the ring node's
+``drop_clear``. One spare AO22 makes the new D, with A1 and A2 on the two
+terms and B1 and B2 both on the old D, which is the output of the hold buffer
+``hold2039`` beside the register. The bits below 8 would have served as
+well, but the data nets of bits 3 and 4 climb to M5 between their gates and
+registers, and a new route for them would change a held layer.
+
+Spare choice
+~~~~~~~~~~~~
+
+The netlist stage takes the top's spare AO22 with the least estimated wire
+to the four pins that it joins (the two term drivers, the old D's driver and
+the register), by Manhattan distance between cell centres. The ring node's
+logic lies at the top of the spine, at x 203 to 217 um and y 313 to 324 um,
+and the spare clusters at y 85 and 254 um:
+
+.. list-table:: Spare AO22 gates of the top (``make GRADE=r2`` of release 1.4)
+   :header-rows: 1
+
+   * - Cluster
+     - Gates
+     - To the register, um
+     - Wire estimate, um
+   * - w1 (203.3, 254.7)
+     - ``spare_ao22_w1_1`` (taken), ``_w1_0``
+     - 82.2, 83.3
+     - 282.9, 287.2
+   * - e1 (222.1, 254.1)
+     - ``spare_ao22_e1_0``, ``_e1_1``
+     - 74.5, 74.4
+     - 304.6, 304.1
+   * - w0, e0 (y 85)
+     - four gates
+     - 242 to 251
+     - 959 to 980
+
+The e1 cluster is nearer the register, and w1 nearer the three drivers at
+x 203 to 204 um. ``spare_ao22_w1_1`` is taken. No delay cell is needed: the
+new paths start at ring registers and the ``ring_in`` ports and cross about
+130 um of wire, and their hold slack is 80.7 ps at the fast corner.
+
+Layers
+~~~~~~
+
+The gate's pins are on M1 and its output has no wire today, so every pin that
+it takes needs a new V1 via. The cluster lies 59 to 69 um below the ring node,
+a run that M3 takes upright, with M2 and M4 across, so V4 and the layers above
+are not needed. The change touches five nets: the two
+terms, which gain a pin, the old D, which loses the register, the new D,
+and the cluster's tie net ``spare_low_w1``, which loses four pins. Their wires
+of 1.3 lie on M2 to M4 with V1 to V3 (``_03696_``) or M2 and M3
+(``_03686_``, ``net2030``, ``spare_low_w1``), so each can be routed again
+whole on M2 to M4, with M1 where pins are reached, while V4 and every layer
+above stay as they are. Sign-off's frozen check holds V4 to Pad, and the
+goals bound the nets that it finds rerouted to these five.
+
+Routing
+~~~~~~~
+
+A detailed route on the whole routed top also moves neighbours and clock
+trunks. The change therefore runs in three stages from the routed database of
+1.3, which ``make GRADE=r2`` rebuilds byte for byte:
+
+1. Netlist. The spare and its tie net lose dont_touch, the spare's inputs
+   leave the tie net, the register's D moves to the new net, and the five
+   touched nets lose their wires. Each must have the driver that the change
+   was planned on, and none may have wire on a held layer.
+2. Scratch route, from that stage's DEF. Every other net becomes a special
+   net whose wires and vias are special shapes, so that the global and the
+   detailed router route the five nets alone around wiring that stays. This
+   took 2 seconds: 308 um of wire (M2 27, M3 266, M4 14 um) and 119 vias,
+   with no violation after the router's second pass.
+3. Final. The netlist stage's database takes those five routes, written into
+   its nets as the DEF reader would, and the database and DEF are written
+   before extraction.
+
+No instance is added, removed, moved or resized, and every other net's wiring
+is that of 1.3 (``signoff/feltre_sgc_r2_rule_count.toml``, frozen table). The
+changed layers of the hand-off come from the two GDS files layer by layer:
+V1, M2, V2, M3, V3 and M4. M1 keeps its mask, since each new V1 lands inside
+an M1 pin.
+
+Verification
+~~~~~~~~~~~~
+
+The bench's new checks were written from the interface: the code on every
+accepted read, word 1 kept on every other frame, reads through core resets
+and after ring resets, refused and cut reads. They fail on the RTL of 1.3
+(``make rule-count-bench-1.3``). Coverage and mutant bars are those of 1.0.
+Sign-off's equivalence check proves the changed top's netlist equal to the
+synthesized netlist of the patched RTL, and its RTL check compares it with the
+patched RTL. The scan shift through all nine chains and the four-state reset
+check run on the changed top as at 1.3.

@@ -9,7 +9,7 @@ CI_GRADE_BUILD := $(BUILD)/1250
 .PHONY: ci ci-jobs ci-model ci-lock ci-bench-partition ci-bench-top ci-bench-eco ci-release-flow \
   ci-release-early-partition ci-release-early-top ci-sim ci-cases ci-standalone-cases ci-grade-top \
   ci-grade-early-partition ci-grade-early-top ci-bench-derivative ci-derivative-flow ci-derivative-top \
-  ci-derivative-early-partition ci-derivative-early-top
+  ci-derivative-early-partition ci-derivative-early-top ci-bench-rule-count
 
 # No Python writes byte code into the sources during the run. It would change the stamp of the ECO's
 # patched copy, which the grade's makes would then make again under the running jobs.
@@ -18,19 +18,23 @@ ci:
 	@echo "ci: every step passed"
 
 # Longest chains first
-ci-jobs: ci-grade-early-top ci-derivative-early-top ci-cases ci-bench-top ci-bench-partition ci-bench-eco \
-  ci-bench-derivative ci-release-early-top ci-grade-early-partition ci-derivative-early-partition \
+ci-jobs: ci-grade-early-top ci-derivative-early-top ci-cases ci-bench-top ci-bench-rule-count ci-bench-eco \
+  ci-bench-derivative ci-bench-partition ci-release-early-top ci-grade-early-partition ci-derivative-early-partition \
   ci-release-early-partition ci-release-flow ci-lock ci-model ci-standalone-cases
 
 # MODEL
-ci-model: eco-sources derivative-sources
+ci-model: eco-sources derivative-sources rule-count-sources
 	$(PYTHON) -m pytest -q -p no:cacheprovider model tests/cases
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/model $(ECO_SRC)/tests/cases
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(DERIVATIVE_SRC)/model $(DERIVATIVE_SRC)/tests/cases
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(RULE_COUNT_SRC)/model $(RULE_COUNT_SRC)/tests/cases
 
 # RTL SETS
-# Design, bench and mutants once for each RTL set: that of 1.0, the ECO's patched copy of it, which
-# the 1.25 GHz grade builds too, and the derivative's. The other configurations get the lock alone.
+# Design, bench, coverage and mutants once for each RTL set: that of 1.0, the ECO's patched copy of it,
+# which the 1.25 GHz grade builds too, the derivative's, and the derivative's with the rules-per-leaf
+# code of release 1.4. The 1.0 partition's set is in the 1.0 top's, whose run gives its coverage. The
+# other configurations get the lock alone. The change of release 1.4 needs the routed top of 1.3, which
+# CI does not build: its bench runs here, on the RTL, and the 1.3 RTL must fail it.
 ci-bench-partition: eco-sources
 	signoff run signoff/sgc_partition.toml --only lock,design,bench,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/sgc_partition
@@ -40,12 +44,17 @@ ci-bench-top: eco-sources
 	  --out $(CI_OUT)/feltre_sgc
 
 ci-bench-eco: eco-sources
-	signoff run signoff/sgc_partition_$(ECO).toml --only lock,design,bench,mutants -j $(CI_THREADS) \
+	signoff run signoff/sgc_partition_$(ECO).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/sgc_partition_$(ECO)
 
 ci-bench-derivative: derivative-sources
-	signoff run signoff/sgc_partition_$(DERIVATIVE).toml --only lock,design,bench,mutants -j $(CI_THREADS) \
+	signoff run signoff/sgc_partition_$(DERIVATIVE).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/sgc_partition_$(DERIVATIVE)
+
+ci-bench-rule-count: rule-count-sources
+	signoff run signoff/feltre_sgc_$(DERIVATIVE)_$(RULE_COUNT).toml --only lock,design,bench,coverage,mutants \
+	  -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_$(DERIVATIVE)_$(RULE_COUNT)
+	$(MAKE) rule-count-bench-1.3
 
 ci-lock: eco-sources derivative-sources
 	signoff run signoff/feltre_sgc_$(DERIVATIVE).toml --only lock -j $(CI_THREADS) \
@@ -111,4 +120,4 @@ ci-cases: ci-sim
 	$(MAKE) scan-cases xcheck-cases
 
 ci-standalone-cases: floorplan-cases hold-share-cases unit-sizes-cases reset-proof handoff-cases grade-drop-in-cases \
-  derivative-sram-row-cases spares-cases annotation-cases
+  derivative-sram-row-cases spares-cases annotation-cases gds-layer-cases
