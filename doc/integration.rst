@@ -479,11 +479,13 @@ figures come from its own hand-off (``build/r2/handoff``) of the release run
 of 1.3 at commit 6739090, which holds the same kinds of file as 1.1's and the
 spare lists of both levels.
 
-The chip's software must know which part it drives. A leaf holds two rules.
-A write to leaf half 1 (target 9) is accepted on the ring and changes
-nothing, the rule number in ``rsp_rule`` is 0 or 1, so its bit 1 reads 0, and
-nothing that the ring can read tells the derivative from a part with four
-rules. Tables must therefore be built for two rules per leaf.
+A leaf holds two rules. A write to leaf half 1 (target 9) is accepted on the
+ring and changes nothing, and the rule number in ``rsp_rule`` is 0 or 1, so
+its bit 1 reads 0. Tables must therefore be built for two rules per leaf. In
+release 1.3 nothing that the ring can read told the derivative from a part
+with four rules. Release 1.4 adds the rules-per-leaf code to the status read
+by a metal-only change and withdraws the metal layers of 1.3 (Rules-per-leaf
+code, below).
 
 What stays as in 1.1:
 
@@ -571,6 +573,66 @@ and the tree stay as they are. It has QN alone and no reset, so the new logic
 takes a spare inverter where it needs the true value and the level's reset
 term into D. A ring-side change takes a ``ring_clk`` register.
 
+Rules-per-leaf code
+-------------------
+
+Release 1.4 changes the derivative's top by metal alone, so that the ring's
+status read tells software how many rules a leaf holds. Word 1 of an accepted
+read carries the code in bits 11:8 (*Feltre-SGC interface*, section Parts and
+the rules-per-leaf code):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 11:8
+     - Part
+     - Leaves to load
+   * - 0
+     - four rules per leaf: ``feltre_sgc`` of releases 1.0 and 1.1 and the
+       1.25 GHz grade
+     - four-rule leaves, both halves
+   * - 1
+     - two rules per leaf: the derivative of release 1.4
+     - two-rule leaves, half 0 only
+   * - 2
+     - three rules per leaf (no such part is built)
+     - three-rule leaves
+   * - 3 to 15
+     - reserved
+     - none: the part is not known
+
+Before it loads leaves, the chip's software sends one read frame to each
+node, with the hop count of that node, and waits for it to come back round
+the ring. A read that comes back with status 3 (refused in reset) is sent
+again once the core has left reset. A read with status 1 gives the code. A
+read clears the sticky write-dropped bit of word 1, which software that
+watches that bit must allow for. Software written against release 1.3's
+interface, which gave word 1 bits 31:3 as zero, must be changed to accept a
+nonzero bits 11:8.
+
+The derivative of release 1.3 also reads 0, and would then be taken for a
+four-rule part and lose rules 2 and 3 of every leaf without an error. Its
+metal layers are therefore withdrawn, and every derivative must be built from
+the metal layers of release 1.4.
+
+Masks and layers
+~~~~~~~~~~~~~~~~
+
+The base layers, M1 and every layer from V4 up are those of release 1.3. The
+change uses one spare gate of the top (``spare_ao22_w1_1`` in cluster w1 of
+the spine) and routes five nets again. The masks that change are V1, M2, V2,
+M3, V3 and M4, as the hand-off's ``changed_layers.tsv`` lists them from the
+two GDS files. M1 keeps its mask, because each new V1 via lands inside an M1
+pin of a cell. The partitions are those of release 1.3, unchanged.
+
+Ports, pins, clocks, budgets, scan chains and the Liberty views' arcs are
+those of release 1.3. The changed top's figures come from its own hand-off
+(``build/r2/rule_count/handoff``), which holds the same kinds of file as the
+derivative's, with the spare list marking the taken gate
+(``feltre_sgc.spares.tsv``, column ``use``) and the list of changed layers.
+The derivative's hand-off of release 1.3 (``build/r2/handoff``) is kept as the
+start of the change, and is not for building parts.
+
 Estimates
 ---------
 
@@ -588,8 +650,10 @@ Hand-off
 
 ``make handoff`` builds the hand-off of both grades and of the two-rule
 derivative from a clean checkout, release 1.1's into ``build/handoff``, the
-1.25 GHz grade's into ``build/1250/handoff`` and the derivative's into
-``build/r2/handoff``, which also holds the spare lists of both levels. Each
+1.25 GHz grade's into ``build/1250/handoff``, the derivative's of release 1.3
+into ``build/r2/handoff`` and the derivative's of release 1.4 into
+``build/r2/rule_count/handoff``. The derivative's folders also hold the spare
+lists of both levels, and that of 1.4 the list of changed layers. Each
 holds:
 
 - the top's GDS with the four partitions merged in (``feltre_sgc.gds``) and

@@ -429,15 +429,17 @@ seen through synchronizers, so a count can lag the core by a few ring cycles.
 
 The rules-per-leaf code is a constant of the part. Like the rest of the mirror,
 it is written into word 1 of every accepted read, and a read that is not taken
-or is refused keeps its data. A read that is cut short forwards the words it
-received, each replaced by its word of the mirror as in a whole read.
+or is refused keeps its data. An accepted read that is cut short forwards the
+words it received, each replaced by its word of the mirror as in a whole read.
 
 Parts and the rules-per-leaf code
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Word 1, bits 11:8, of an accepted read gives the code of ``RULES_PER_LEAF`` of
-the part's partitions: 0 for four rules, 1 for two and 2 for three. Every part released before the field read zero there, and all of
-them but one hold four rules per leaf, so 0 means four rules.
+the part's partitions: 0 for four rules, 1 for two and 2 for three. Every part
+released before the field reads zero there. All of them but the derivative of
+release 1.3 hold four rules per leaf, so 0 means four rules on every part in
+use.
 
 .. list-table:: Rules-per-leaf code by part and release
    :header-rows: 1
@@ -461,7 +463,7 @@ them but one hold four rules per leaf, so 0 means four rules.
      - 1.3
      - 2
      - 0, which reads as four rules
-     - withdrawn: no part is built from its metal layers
+     - withdrawn: its metal layers must not be used to build parts
    * - two-rule derivative ``feltre_sgc_r2`` with the metal-only change
        ``rule_count``
      - 1.4

@@ -1442,27 +1442,38 @@ and the spare clusters at y 85 and 254 um:
 .. list-table:: Spare AO22 gates of the top (``make GRADE=r2`` of release 1.4)
    :header-rows: 1
 
-   * - Cluster
-     - Gates
+   * - Gate
+     - Centre, um
      - To the register, um
      - Wire estimate, um
-   * - w1 (203.3, 254.7)
-     - ``spare_ao22_w1_1`` (taken), ``_w1_0``
-     - 82.2, 83.3
-     - 282.9, 287.2
-   * - e1 (222.1, 254.1)
-     - ``spare_ao22_e1_0``, ``_e1_1``
-     - 74.5, 74.4
-     - 304.6, 304.1
-   * - w0, e0 (y 85)
-     - four gates
+   * - ``spare_ao22_w1_1`` (taken)
+     - 203.3, 254.7
+     - 82.2
+     - 282.9
+   * - ``spare_ao22_w1_0``
+     - 203.3, 253.7
+     - 83.3
+     - 287.2
+   * - ``spare_ao22_e1_1``
+     - 222.2, 254.2
+     - 74.4
+     - 304.1
+   * - ``spare_ao22_e1_0``
+     - 222.0, 253.9
+     - 74.5
+     - 304.6
+   * - four gates of w0 and e0
+     - y 85.0 to 86.0
      - 242 to 251
      - 959 to 980
 
-The e1 cluster is nearer the register, and w1 nearer the three drivers at
-x 203 to 204 um. ``spare_ao22_w1_1`` is taken. No delay cell is needed: the
-new paths start at ring registers and the ``ring_in`` ports and cross about
-130 um of wire, and their hold slack is 80.7 ps at the fast corner.
+The e1 gates are nearer the register and the old D's driver, which stands
+beside it at x 216.5 um, and the w1 gates nearer the two term drivers at
+x 203.5 and 204.1 um. ``spare_ao22_w1_1`` has the least wire and is taken.
+
+No delay cell is needed. The new paths start at ring registers and the
+``ring_in`` ports and cross about 130 um of wire, and their hold slack is
+80.7 ps at the fast corner.
 
 Layers
 ~~~~~~

@@ -60,11 +60,13 @@ $(RULE_COUNT_TOP_DIR)/%: THREADS := 4
 $(RULE_COUNT_STAMPS)/netlist: $(TOP_DIR)/6_final.odb FORCE
 	@mkdir -p $(RULE_COUNT_STAMPS)
 	@$(STAMP) $@ $(TOP_DIR)/6_final.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_PART_LIB) $(TOP_PART_LIB_FF) \
-	  eco/$(RULE_COUNT)/netlist_eco.tcl --text "$(TOOL_VERSIONS)" --text "$(TOP_LIB_FILES_FF)" \
+	  eco/$(RULE_COUNT)/netlist_eco.tcl eco/$(RULE_COUNT)/start.sha256 --text "$(TOOL_VERSIONS)" --text "$(TOP_LIB_FILES_FF)" \
 	  $(addprefix --setting ,$(RULE_COUNT_SETTINGS))
 
+# The start must be the routed top of the 1.3 release run, database and DEF byte for byte.
 $(RULE_COUNT_TOP_DIR)/6_1_netlist.odb: $(RULE_COUNT_STAMPS)/netlist
 	@mkdir -p $(RULE_COUNT_LOGS) $(RULE_COUNT_REPORTS)
+	sha256sum -c eco/$(RULE_COUNT)/start.sha256
 	$(call run_logged,$(TOP_ROUTED_ENV) IN_DB=$(TOP_DIR)/6_final.odb OUT_DB=$@ OUT_DEF=$(RULE_COUNT_TOP_DIR)/6_1_netlist.def \
 	  TOUCHED_NETS=$(RULE_COUNT_TOP_DIR)/touched_nets.txt TAKEN_SPARES=$(RULE_COUNT_TOP_DIR)/taken_spares.txt \
 	  SPARE_REPORT=$(RULE_COUNT_REPORTS)/spare_choice.tsv \

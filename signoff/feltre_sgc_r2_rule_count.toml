@@ -59,13 +59,15 @@ reason = "the write held in ring-domain registers while the request is high, cop
 # Release 1.4 starts from the routed top of release 1.3, given as DEF, and makes the rules-per-leaf
 # code of the status read from one spare gate of the top. Ports, clock tree, placement, base layers,
 # pins, pin order and outline stay as they are, and so does every wire and via from V4 up. The netlist
-# changes, so it is not kept. The change touches five nets: the two terms of the new field, the data
+# stays too, but for the connections of the taken spare and of the register that it feeds. M1 is not
+# held: each new V1 via has its enclosure on M1. The change touches five nets: the two terms of the new field, the data
 # input of ring_out_data[8] before and after the gate, and the tie net of the gate's cluster.
 [frozen]
 start = "build/r2/feltre_sgc/6_final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "a metal-only change on the base layers of release 1.3, which are taken as taped out: the new logic is a spare gate of the top, wired on M1 to M4 with V1 to V3"
+except = ["spare_ao22_w1_1", "u_ring_node.ring_out_data[8]$_SDFF_PP0_"]
+reason = "a metal-only change on the base layers of release 1.3, which are taken as taped out: the new logic is the spare gate spare_ao22_w1_1 of the top, wired on M1 to M4 with V1 to V3, whose connections and those of the register that it feeds are the only netlist changes"
 
 [[goal]]
 figure = "cells_added"
@@ -73,6 +75,10 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 [[goal]]

@@ -101,18 +101,23 @@ write_spef $::env(OUT_SPEF)
 read_spef $::env(OUT_SPEF)
 
 # NEW PATHS
-# Setup and hold through the spare gate in both modes.
+# Setup at the slow corner and hold at the fast one through the spare gate, in both modes.
 set spare [get_cells -of_objects [get_pins -of_objects [get_nets $::env(ECO_OUTPUT_NET)] -filter "direction == output"]]
 set paths $::env(REPORTS)/6_final.spare_paths.rpt
-report_checks -through [get_pins -of_objects $spare -filter "direction == output"] -path_delay max \
-    -scene $::env(SETUP_CORNER) -fields {slew cap} -digits 1 > $paths
-report_checks -through [get_pins -of_objects $spare -filter "direction == output"] -path_delay min \
-    -scene $::env(HOLD_CORNER) -fields {slew cap} -digits 1 >> $paths
-foreach pin {A1 A2 B1} {
-    report_checks -through [get_pins [get_full_name $spare]/$pin] -path_delay min -scene $::env(HOLD_CORNER) \
-        -format end >> $paths
-    report_checks -through [get_pins [get_full_name $spare]/$pin] -path_delay max -scene $::env(SETUP_CORNER) \
-        -format end >> $paths
+close [open $paths w]
+foreach prefix {"" shift_} {
+    set setup_scene $prefix$::env(SETUP_CORNER)
+    set hold_scene $prefix$::env(HOLD_CORNER)
+    report_checks -through [get_pins -of_objects $spare -filter "direction == output"] -path_delay max \
+        -scene $setup_scene -fields {slew cap} -digits 1 >> $paths
+    report_checks -through [get_pins -of_objects $spare -filter "direction == output"] -path_delay min \
+        -scene $hold_scene -fields {slew cap} -digits 1 >> $paths
+    foreach pin {A1 A2 B1} {
+        report_checks -through [get_pins [get_full_name $spare]/$pin] -path_delay min -scene $hold_scene \
+            -format end >> $paths
+        report_checks -through [get_pins [get_full_name $spare]/$pin] -path_delay max -scene $setup_scene \
+            -format end >> $paths
+    }
 }
 
 # CHECKS

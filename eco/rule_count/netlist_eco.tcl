@@ -106,6 +106,9 @@ foreach {pin net} $terms {
 [$choice findITerm Y] connect $output
 [$register findITerm D] connect $output
 
+# The cluster's other spares stay on the tie net, which keeps dont_touch for the next change.
+$tie_net setDoNotTouch 1
+
 # TOUCHED NETS
 # Every net that gained or lost a pin loses its wires, and is routed again in the scratch session. None
 # may have wire on the held layers, which a new route would change.

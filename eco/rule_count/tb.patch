@@ -9,7 +9,7 @@ build/r2/rule_count/src/tests/cases.
  
    // BENCH CONSTANTS
    localparam int RULES_PER_LEAF = 2;  // must equal the design's
-+  localparam logic [3:0] RULE_CODE = (RULES_PER_LEAF == 2) ? 4'd1 : 4'd0;  // status word 1, bits 11:8
++  localparam logic [3:0] RULE_CODE = (RULES_PER_LEAF == 2) ? 4'd1 : (RULES_PER_LEAF == 3) ? 4'd2 : 4'd0;  // word 1, 11:8
    localparam int LATENCY = 37;
    localparam real RING_PERIOD = 5.0;
    localparam real RING_PHASE = 1.37;
