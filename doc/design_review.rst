@@ -161,21 +161,26 @@ fix:
        (action 7) is answered by rule 0 (action 3). Nothing on the ring
        tells the two parts apart.
      - serious
-     - The RTL stays 1.1's with the parameter alone changed. The plan, the
-       interface and the integration notes state the two-rule function (half
-       1 writes dropped, rule number 0 or 1) and that the chip's software
-       must know the part and load two-rule leaves.
+     - At 1.3 the RTL stayed 1.1's with the parameter alone changed, and the
+       documents stated the two-rule function and that software must know
+       the part. Release 1.4 closes the finding: the status read gives the
+       rules-per-leaf code (1 on the derivative), made by a metal-only
+       change, and the metal layers of 1.3 are withdrawn (rows 21 to 32).
      - bench run write_order with the derivative's case leaf_half1, which
-       fails on a design that writes half 1 into the leaf SRAM
+       fails on a design that writes half 1 into the leaf SRAM; the new
+       status checks of the 1.4 bench, which fail on the 1.3 RTL
    * - 14
      - The derivative's limits carry no die area goal, so sign-off would
        pass any die.
      - moderate
-     - The die and its ratio are held by the project's top check at the
-       recorded outline (424.88 × 328.68 um, 1.29) until the goal is added
-       to the specification's limits after this release.
-     - ``make GRADE=r2 top-check``, with floorplan cases that fail on a
-       wrong die and a wrong ratio
+     - The die and its ratio were held by the project's top check at the
+       recorded outline (424.88 × 328.68 um, 1.29). Since release 1.4 the
+       specification's limits of the derivative's top carry the die area
+       goal (139,600 to 139,700 um²), so sign-off holds the die, and the
+       project's check still holds the ratio.
+     - sign-off goal ``die_area_um2`` of ``feltre_sgc_r2`` and
+       ``feltre_sgc_r2_rule_count``; ``make GRADE=r2 top-check``, with
+       floorplan cases that fail on a wrong die and a wrong ratio
    * - 15
      - A metal-only change on a spare register as first planned could not
        pass sign-off: its output is QN alone, it has no reset, there were no
@@ -239,3 +244,147 @@ check and equivalence, or the scan grouping of the spares. It also found that
 the partition clock pins of the first top build spread 9.4 ps apart flat,
 against 3.8 ps at 1.1, within every limit, and this is recorded in the
 derivative's run records.
+
+
+Rules-per-leaf code
+-------------------
+
+The status field of release 1.4 changes the interface, so it got the same
+review before sign-off (source: Design review of the rules-per-leaf code).
+Readers who had no part in the change took the requirements, the interface's
+new field and the plan of the metal-only change (*Feltre-SGC plan*, section
+Rules-per-leaf code), and worked through them the field in whole, refused
+and cut frames and across both resets, the spare choice and the layers
+against the route, the hold of the new paths, the frozen check and what the
+equivalence checks leave out, with the results of the change's first build.
+Rows 21 to 25 were found in a first reading of the change's plan, before
+work began, and rows 26 to 32 by that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - A taken spare gate needs a new V1 via on each M1 pin that it takes.
+       Holding M1 or V1 would fail the frozen check, and a mask list of M2
+       to M4 alone would leave the new vias out, so the gate would stay
+       unconnected in silicon.
+     - serious
+     - The frozen check holds V4 and every layer above. The hand-off's list
+       of changed layers is taken from the two GDS files layer by layer,
+       and lists V1. M1 keeps its mask, since each new via lands inside an
+       M1 pin, and the comparison shows that.
+     - frozen check of ``feltre_sgc_r2_rule_count``; ``changed_layers.tsv``
+       (V1, M2, V2, M3, V3, M4); ``make gds-layer-cases`` (an extra V4 or
+       M5 shape, an unchanged expected layer)
+   * - 22
+     - The derivative of release 1.3 reads zero in the new field, as a
+       four-rule part does, so a part built from its metal layers would be
+       taken for a four-rule part.
+     - serious
+     - The interface lists 1.3 as reading zero and withdrawn in its table of
+       parts and releases, the release notes withdraw its metal layers, and
+       the integration notes tell software how to read the code.
+     - ``make rule-count-bench-1.3``: the 1.4 bench fails on the 1.3 RTL
+       with the code message
+   * - 23
+     - Goals on cells alone do not bound the nets that the router rips up:
+       a detailed route of the whole top moves neighbours and clock trunks
+       on the unheld layers, and the cell goals would still pass.
+     - moderate
+     - The five touched nets are routed in a scratch session where every
+       other net is held as special wiring, and sign-off's goal
+       ``nets_rerouted`` is at most 5, the touched nets of the run record.
+     - sign-off goals of ``feltre_sgc_r2_rule_count`` (``nets_rerouted``
+       5)
+   * - 24
+     - Coverage of the derivative's and the change's RTL sets was not in CI,
+       only the 1.0 set's.
+     - minor
+     - CI runs design, bench, coverage and mutants once on each distinct RTL
+       set: 1.0, 1.1, the derivative and the change.
+     - CI (``make ci``), its time in the run record
+   * - 25
+     - ``make signoff-1.0`` ended with a line that every level passed when
+       a level was SIGNOFF OPEN, which exits 0, and a clone away from the
+       locked folder skips sign-off's lock check.
+     - moderate
+     - ``signoff-1.0`` runs each level as ``make signoff`` does and points
+       to their SIGNOFF lines. The release runs are clean clones beside the
+       locked folder, and the run record quotes every SIGNOFF line with its
+       lock check.
+     - the release record of 1.4
+   * - 26
+     - The integration notes and the hand-off still described the
+       derivative of 1.3. A chip team following them would take the
+       withdrawn metal, read code 0 and load four-rule leaves.
+     - serious
+     - The integration notes describe the code, how software reads it, the
+       withdrawn metal and the mask list. ``make handoff`` also writes the
+       changed top's hand-off, and the notes name it as the derivative's.
+     - ``make handoff`` (``build/r2/rule_count/handoff``)
+   * - 27
+     - The start of the change was a rebuild of 1.3. Nothing tied it to the
+       released data, so a rebuild that diverged would pass the frozen check
+       and the GDS comparison against the wrong base.
+     - moderate
+     - The netlist stage first checks the start's DEF and database against
+       the SHA-256 of the 1.3 release run's files.
+     - the netlist stage (``eco/rule_count/start.sha256``), which fails on
+       a changed hash
+   * - 28
+     - The cluster's tie net kept no dont_touch after the change, sign-off
+       did not hold the netlist, and no goal bounded resized cells.
+     - minor
+     - The tie net is set dont_touch again. The frozen check keeps the
+       netlist but for the taken spare and the register that it feeds, and
+       a goal holds ``cells_resized`` at 0. M1 can't be held there, since
+       the new vias have their enclosures on it.
+     - frozen check (21 items, two netlist changes excepted), goals
+   * - 29
+     - The interface said that a cut read forwards mirror words without
+       saying accepted, and that zero means four rules, which the withdrawn
+       derivative contradicts.
+     - minor
+     - Worded for accepted reads, and zero means four rules on every part in
+       use.
+     - bench checks of cut and refused reads
+   * - 30
+     - A part with three rules per leaf, which the rule match allows, would
+       have read zero.
+     - minor
+     - Code 2 gives three rules in the interface, the RTL, the model and the
+       bench. No elaboration check stops a count outside 2 to 4 in the ring
+       node.
+     - model test of the codes
+   * - 31
+     - The plan put the old data input's driver beside the term drivers,
+       though it stands beside the register.
+     - minor
+     - Corrected, with the spare table per gate.
+     - the spare choice report of the netlist stage
+   * - 32
+     - The scratch session holds other nets' wiring at the LEF's spacing, not
+       at a non-default rule's, so a new wire could pass a clock net closer
+       than its rule asks.
+     - minor
+     - None of the five nets comes nearer a net with a non-default rule than
+       1.3's wiring already did, checked once by geometry. The method keeps
+       this limit for later changes.
+     - sign-off routing check (LEF spacing)
+
+The review found no fault in the gate-level term (the AND of ``_03696_``,
+the inverted ring reset with the data-word decode, and ``_03686_``,
+``reply_read`` with the word-1 decode, is the ring node's ``drop_clear``, and
+the old data input is 0 wherever it is 1), in the frame cases against the
+RTL, in the spare choice by the stated rule, in the layers of the route (no
+wire or via above M4, only the five nets changed in the DEF), in the slack of
+the new paths (+2,205.7 ps setup at SS, +80.7 ps hold at FF), or in the
+consistency of the three stages, whose netlist stage gave the same DEF and
+database when run again.
+
