@@ -44,6 +44,21 @@ feltre_sgc_r2,setup_slack_ns,0.138846
 feltre_sgc_r2,synth_cells,6076
 feltre_sgc_r2,timed_endpoints,13529
 feltre_sgc_r2,wire_length_um,127936
+feltre_sgc_r2_rule_count,bench_latency_cycles,37
+feltre_sgc_r2_rule_count,bench_stall_cycles,0
+feltre_sgc_r2_rule_count,cell_area_um2,1553.97
+feltre_sgc_r2_rule_count,core_area_um2,16305.2
+feltre_sgc_r2_rule_count,die_area_um2,139650
+feltre_sgc_r2_rule_count,excepted_endpoints,735
+feltre_sgc_r2_rule_count,exceptions,17
+feltre_sgc_r2_rule_count,hold_slack_ns,0.012697
+feltre_sgc_r2_rule_count,max_delays_ns,15.8888
+feltre_sgc_r2_rule_count,period_ns,0.8888
+feltre_sgc_r2_rule_count,power_mw,230.94
+feltre_sgc_r2_rule_count,setup_slack_ns,0.138846
+feltre_sgc_r2_rule_count,synth_cells,6070
+feltre_sgc_r2_rule_count,timed_endpoints,13529
+feltre_sgc_r2_rule_count,wire_length_um,128218
 feltre_sgc_wildcard_ports,bench_latency_cycles,37
 feltre_sgc_wildcard_ports,bench_stall_cycles,0
 feltre_sgc_wildcard_ports,cell_area_um2,1516.35
