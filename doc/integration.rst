@@ -625,9 +625,10 @@ M3, V3 and M4, as the hand-off's ``changed_layers.tsv`` lists them from the
 two GDS files. M1 keeps its mask, because each new V1 via lands inside an M1
 pin of a cell. The partitions are those of release 1.3, unchanged.
 
-Ports, pins, clocks, budgets, scan chains and the Liberty views' arcs are
-those of release 1.3. The changed top's figures come from its own hand-off
-(``build/r2/rule_count/handoff``), which holds the same kinds of file as the
+Ports, pins, clocks, scan chains and the Liberty views' arcs are those of
+release 1.3, and the partition budgets move by at most 0.3 ps. The changed
+top's figures come from its own hand-off (``build/r2/rule_count/handoff``) of
+the release run of 1.4 at commit c7270cf, which holds the same kinds of file as the
 derivative's, with the spare list marking the taken gate
 (``feltre_sgc.spares.tsv``, column ``use``) and the list of changed layers.
 The derivative's hand-off of release 1.3 (``build/r2/handoff``) is kept as the
