@@ -1,6 +1,105 @@
 Feltre-SGC release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 gives word 1 of an accepted status read the part's rules-per-leaf code in bits 11:8: 0 for
+four rules, 1 for two and 2 for three (*Feltre-SGC interface*, section Parts and the rules-per-leaf code).
+The two-rule derivative returns 1 through a metal-only change on its routed top of release 1.3, made from
+one spare gate. Releases 1.0 to 1.3 build as before.
+
+Withdrawn: the metal layers of release 1.3's derivative. It reads 0, as a four-rule part does, so software
+would load four-rule leaves into it and lose rules 2 and 3 of every leaf without an error. Every derivative
+must be built from the metal layers of release 1.4. Its base layers are unchanged.
+
+What is new
+~~~~~~~~~~~
+
+- The interface gives the field, its values and a table of parts and releases, and says that the code goes
+  into accepted reads only, like the rest of the mirror. The integration notes say how software reads it
+  before it loads leaves.
+- The change's RTL, bench, model and case changes are patches in ``eco/rule_count``, applied after the
+  derivative's. The bench checks the code on every accepted read and that every other frame keeps its bits
+  11:8, through both resets and in cut and refused frames, and it fails on the RTL of 1.3.
+- The metal-only change (``make rule-count-top``) starts from the routed top of 1.3, checked by SHA-256
+  against the 1.3 release run. One spare AO22 of the top (``spare_ao22_w1_1``) makes bit 8, and five nets
+  are routed again on M2 to M4 in a session that holds every other wire. No instance is added, removed,
+  moved or resized. The masks that change are V1, M2, V2, M3, V3 and M4.
+- The changed top has its own sign-off configuration, ``feltre_sgc_r2_rule_count``, on the derivative's
+  limits with their new die area goal, and a frozen table with goals on the cells and the rerouted nets.
+- The hand-off of the changed top (``build/r2/rule_count/handoff``) adds the list of changed layers and
+  marks the taken spare in the spare list. ``make handoff`` writes it.
+- The specification's limits of the derivative's top carry the die area goal (139,600 to 139,700 um²).
+- CI runs coverage on every distinct RTL set, and ``make signoff-1.0`` points to each level's SIGNOFF line.
+
+Verdicts
+~~~~~~~~
+
+The release run was two clean clones of c7270cf beside the locked folder, each with an empty build folder,
+whose sign-off runs were kept one at a time by a lock, at 12 jobs. ``make signoff-derivative`` took 8,255 s
+(138 minutes, part of it waiting on the lock), exited 0, passed every own check of the derivative and of
+the change and wrote both hand-offs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Static IR drop
+   * - ``sgc_partition_r2``
+     - SIGNOFF PASS, 27 checks
+     - +57.4
+     - +8.6
+     - 0.23%
+   * - ``feltre_sgc_r2``
+     - SIGNOFF PASS, 29 checks
+     - +138.9
+     - +12.7
+     - 1.05%
+   * - ``feltre_sgc_r2_rule_count``
+     - SIGNOFF PASS, 30 checks
+     - +138.9
+     - +12.7
+     - 1.05%
+   * - flat, changed top
+     - met in both modes at SS and FF
+     - +68.1 (func), +669.8 (shift)
+     - +9.3 at FF in both modes
+     - 1.29% together
+
+The changed top's frozen check kept 21 of 21 items, with 0 cells added, removed, resized or moved and 5
+nets rerouted, and its goals, the die area goal among them, passed. ``signoff run --release`` on the same
+build gave SIGNOFF PASS on ``sgc_partition_r2`` (28 checks), ``feltre_sgc_r2`` (30 checks) and ``feltre_sgc_r2_rule_count`` (31 checks), so all three are signed off at the release bars.
+
+``make signoff-1.0`` in the other clone took 5,118 s (85 minutes, part of it waiting on the lock), exited 0
+and gave SIGNOFF PASS on ``sgc_partition`` (27 checks) and ``feltre_sgc`` (29 checks), with the lock check
+passed at both, on layouts whose sign-off figures equal release 1.0's. Its last line now points to these
+SIGNOFF lines.
+
+``make signoff-grades`` was not run for this release, although the release commit changes files that
+its builds read: ``tools/router_stage.tcl`` (entries for the three new stages), ``tools/sim.mk`` (a
+setting for the top's folder, which defaults to the old one), ``flow/handoff.mk`` and ``flow/spares.mk``
+(settings for the changed top's hand-off, which default to the old values). Their stamps therefore change
+and make would rebuild them. The figures of the grades and of release 1.1 are those of the release run
+of 1.3. The same changed files rebuilt the derivative's layouts equal to 1.3's and the 1.0 layouts equal
+to those of 1.3's grades run, byte for byte, databases and DEFs, which 1.1 starts from; the 1.25 GHz
+grade was not rebuilt.
+
+Known to be open
+~~~~~~~~~~~~~~~~
+
+- Parts built from the derivative's metal layers of 1.3 can't be told from four-rule parts, so those
+  layers are withdrawn.
+- The top of 1.1 is not signed off at the release bars while its frozen tool row stands; it was tried again
+  for this release with the same message.
+- The ring node gives code 0 for a ``RULES_PER_LEAF`` outside 2 to 4, and code 2 has never been built.
+- Taking a spare register or a spare delay cell was not rehearsed; this change took a spare gate.
+- ``make signoff-grades`` was not run on the release commit (above).
+
+
 Release 1.3
 -----------
 

@@ -220,3 +220,13 @@ has not run.
      - 0
      - 0 on the sampled windows
      - 2,650.7 (partition), 1,554.0 (top)
+   * - :doc:`release-1.4`
+     - 9e9cfae to c7270cf (first build of the change), c7270cf (two clean clones: derivative, 1.0)
+     - derivative with the metal-only change, both levels, flat; 1.0 both levels
+     - changed top to GDS from the routed 1.3 top, frozen check, own checks, whole sign-off of five configurations, hand-off, --release on the derivative's three
+     - changed top +138.9, flat +68.1 (ring clock +2,220.6, was +2,380.0); 1.0 as at 1.0
+     - 0
+     - changed top +12.7, flat +9.3 (FF); 1.0 as at 1.0
+     - 0
+     - 0 on the sampled windows
+     - 1,554.0 (changed top, 0 cells added)

@@ -11,13 +11,40 @@ The block is built in ASAP7 as the top level `feltre_sgc` with four placed copie
 partition `sgc_partition`, 36 SRAMs in all, in two speed grades that drop into the same place of the
 chip: 1.125 GHz (releases 1.0 and 1.1) and 1.25 GHz (release 1.2). Release 1.3 adds a two-rule
 derivative for a smaller chip: two rules per leaf, 32 SRAMs, at 1.125 GHz in a die of its own, with
-spare cells at both levels. The specification is
+spare cells at both levels. Release 1.4 gives the ring's status read the part's rules-per-leaf code,
+made on the derivative by a metal-only change from one spare gate, and withdraws the derivative's
+metal layers of 1.3. The specification is
 `doc/interface.rst`, the plan with its floorplan, clocking and derived budgets is `doc/plan.rst`, and
 chip integration reads `doc/integration.rst`. The releases are described in `doc/release_notes.rst`.
 
 ![Routed top level of the two-rule derivative, M2 to M7, from the release run of 1.3: 424.88 x 328.68 um, four partitions of 181.44 x 147.96 um with eight SRAMs each around the spine.](doc/figures/layout_r2.png)
 
 ![Routed top level of the 1.25 GHz grade, M2 to M7, from the release run of 1.2. Its die, partition places, pins and keep-out are those of 1.1.](doc/figures/layout_1250.png)
+
+## Release 1.4
+
+Release 1.4 gives word 1 of an accepted status read a rules-per-leaf code in bits 11:8 (0 four rules,
+1 two, 2 three), so that software can tell the derivative from a four-rule part before it loads leaves.
+The derivative's base layers are taken as taped out: its top of release 1.3 is changed by metal alone,
+from one spare AO22 (`spare_ao22_w1_1`) that makes bit 8, with five nets routed again on M2 to M4 and
+every other wire held (`make rule-count-top`). The masks that change are V1, M2, V2, M3, V3 and M4.
+The derivative of 1.3 reads 0, as a four-rule part does, so its metal layers are withdrawn. The RTL,
+bench, model and case changes are patches in `eco/rule_count`; the plan's section Rules-per-leaf code
+derives the change, and the design review's rows 21 to 32 cover it. The run record is
+`runs/release-1.4.rst`.
+
+Release 1.4 is built from commit c7270cf. Its release run was two clean clones of that commit beside the
+locked folder, each with an empty build folder, with the sign-off runs of both kept one at a time by a
+lock. `make signoff-derivative` took 8,255 s (138 minutes) and gave SIGNOFF PASS on `sgc_partition_r2`
+(27 checks), `feltre_sgc_r2` (29 checks) and `feltre_sgc_r2_rule_count` (30 checks, its frozen check
+with 0 cells added, removed, resized or moved and 5 nets rerouted, and the die area goal); every own
+check passed and both hand-offs were written. `signoff run --release` on the same build gave SIGNOFF
+PASS on `sgc_partition_r2` (28 checks), `feltre_sgc_r2` (30 checks) and `feltre_sgc_r2_rule_count` (31 checks), so all three are signed off at the release bars. `make signoff-1.0` in the other
+clone took 5,118 s (85 minutes) and gave SIGNOFF PASS on `sgc_partition` (27 checks) and `feltre_sgc`
+(29 checks), with the lock check passed. `make signoff-grades` was not run on the release commit,
+although it changes files that the grades' builds read (the router's stage table, the simulator's and
+the hand-off's settings, whose defaults keep the old values): the grades' and 1.1's figures are those of
+the release run of 1.3, and the same files rebuilt the derivative's and the 1.0 layouts byte for byte.
 
 ## Release 1.3
 
@@ -68,40 +95,50 @@ The 1.125 GHz and 1.25 GHz columns come from the release run of 1.2 (2c5bb1d), `
 clone with an empty build folder; the 1.125 GHz column measures the layouts of release 1.1, which that
 run rebuilt. The grades' release run of 1.3 (6739090) rebuilt both byte for byte with the same sign-off
 figures, and only their hold-cell share moved, since it now counts every delay cell. The derivative's column comes from its release run of 1.3 (6739090), whose layouts equal
-those of its first build byte for byte.
+those of its first build byte for byte, and the release run of 1.4 (c7270cf) rebuilt them byte for byte
+with the same sign-off figures. The last column, the derivative with the rules-per-leaf code, comes from
+the release run of 1.4 (c7270cf): its partition is 1.3's, and its top is the changed top.
 Slack is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, hold also at FF. SRAM
 paths, power and IR drop rest on a typical-only SRAM model and are estimates. Run records are in `runs/`,
 and `runs/index.rst` lists them.
 
-| Target | Required | 1.125 GHz (release 1.1 layouts) | 1.25 GHz (release 1.2 grade) | Two-rule derivative (release 1.3) | Where |
-|---|---|---|---|---|---|
-| Core clock | 0.8888 ns (1.0, 1.1), 0.8 ns (grade) | 0.8888 ns | 0.8 ns | 0.8888 ns | `signoff/*.limits.toml` |
-| Latency | at most 37 cycles, the same in every partition | 37 in every partition | 37 in every partition | 37 in every partition | bench run workload, sign-off of both levels |
-| Throughput | one lookup a cycle, less one per write | 0 stall cycles | 0 stall cycles | 0 stall cycles | bench run workload, sign-off of both levels |
-| Setup, SS, flat | no negative slack | +43.9 ps (func), +669.6 ps (shift), TNS 0 | +29.7 ps (func), +561.0 ps (shift), TNS 0 | +68.1 ps (func), +669.8 ps (shift), TNS 0 | `make eco-flat-timing`, `make GRADE=1250 flat-timing`, `make GRADE=r2 flat-timing` |
-| Hold, SS and FF, flat | no negative slack | +34.3 / +9.7 ps (func), +34.3 / +9.7 ps (shift) | +27.6 / +9.8 ps (func), +27.6 / +9.8 ps (shift) | +35.4 / +9.3 ps (func), +35.4 / +9.3 ps (shift) | as above |
-| Setup and hold, each level | no negative slack at SS, TT and FF | partition +38.1 / +9.7 ps, top +97.9 / +11.4 ps | partition +35.2 / +10.8 ps, top +77.6 / +10.3 ps | partition +57.4 / +8.6 ps, top +138.9 / +12.7 ps | sign-off of each level |
-| Port budgets | every partition port in each placed copy | met, worst +39.8 ps setup and +5.2 ps hold (func), +270.9 ps and +5.2 ps (shift) | met, worst +29.1 ps setup and +13.4 ps hold (func), +182.9 ps and +13.4 ps (shift) | met, worst +17.3 ps setup and +7.3 ps hold (func), +353.8 ps and +7.3 ps (shift) | `make handoff` |
-| Request input, response output, ring ports | 400 ps, 445 ps, 2.0 ns | constrained as required | constrained as required | constrained as required | `constraints/feltre_sgc*.func.sdc`, sign-off of the top |
-| Clock insertion, flat | at most 595 ps | 310.2 ps at SS, 213.3 ps at FF | 317.5 ps at SS, 217.5 ps at FF | 327.2 ps at SS, 219.8 ps at FF | `make eco-clock-report`, `make GRADE=1250 clock-report`, `make GRADE=r2 clock-report`, `make handoff` |
-| Clock skew, flat | at most 100 ps over every flop and SRAM clock pin | 42.0 ps at SS, 36.8 ps at FF over 19,484 sinks | 49.9 ps at SS, 40.4 ps at FF over 19,484 sinks | 46.3 ps at SS, 34.7 ps at FF over 19,044 sinks, spare registers included | as above |
-| Hold buffers | under 10% of cell area | 2.66% in the partition, 4.60% of the top's own, every delay cell counted (2.25% by name at 1.2) | 2.99% in the partition, 4.60% of the top's own, every delay cell counted (2.42% by name at 1.2) | 2.85% in the partition, 5.65% of the top's own, every delay cell counted | final stage of each level |
-| Partition utilization | 53% | 53.1% at global placement | 53.1% at global placement in 1.1's outline | 53.0% at global placement with spares in its own outline | `make part-check`, `make GRADE=r2 part-check` |
-| Channels between partitions | at most 12 um | 11.868 um | 11.868 um | 11.976 um | `make top-check-final` |
-| SLVT share | at most 32% of cells | 2.11% in the partition, 4.1% at the top | 3.34% in the partition, 4.46% at the top | 2.0% in the partition, 4.26% at the top | final stage of each level |
-| Layers | partitions M1-M6, top M1-M7, M8-M9 power | as required | as required | as required | `make part-check top-check-final`, sign-off routing |
-| Static IR drop | at most 3% per rail, shared between the levels | partition 0.48%, top 1.09%, 1.57% together | partition 0.49%, top 1.53%, 2.02% together | partition 0.23%, top 1.05%, 1.29% together | sign-off of each level |
-| Power, workload at TT (*estimate*) | reported | partition 62.9 mW, whole block 256.3 mW | partition 66.7 mW, whole block 272.1 mW | partition 56.5 mW, whole block 230.9 mW | sign-off of each level |
-| Outline | about 1.3:1, frozen at RTL freeze | 445.616 x 342.6 um (1.30:1), partition 191.808 x 154.98 um | the same, held by `make grade-drop-in` | 424.88 x 328.68 um (1.29:1), partition 181.44 x 147.96 um, held by `make GRADE=r2 top-check-final` (no die goal in its limits yet) | sign-off goal `die_area_um2`, `make top-check-final` |
-| Monitor keep-out | about 30 x 30 um, no cells, no signal routing | 30.024 x 30.24 um at a third of the die height, empty | the same | 30.024 x 30.24 um at a third of the die height, empty | `make top-check-final` |
-| Scan | full scan, shift at 100 MHz | 8 chains per partition, 9 at the top, every chain shifts | the same | the same, spare registers in the chains | `make scan-shift` |
-| Size | about 102,000 cells and 36 SRAMs placed, first estimate | 15,764 per partition and 8,461 at the top, 71,517 and 36 SRAMs | 16,581 per partition and 8,601 at the top, 74,925 and 36 SRAMs | 15,288 per partition and 8,777 at the top, 69,929 and 32 SRAMs | final stage of each level |
-| ECO of 1.1 (own targets) | cells moved 0, removed 0, added at most 100 per partition, clock tree unchanged | 0 moved, 0 removed, 17 added, 4 resized, 43 nets rerouted, clock tree unchanged | not an ECO: a full build | not an ECO: a new base layer with spares (184 in the partition, 96 at the top) | sign-off frozen check of the partition |
+| Target | Required | 1.125 GHz (release 1.1 layouts) | 1.25 GHz (release 1.2 grade) | Two-rule derivative (release 1.3) | Derivative, rules-per-leaf code (release 1.4) | Where |
+|---|---|---|---|---|---|---|
+| Core clock | 0.8888 ns (1.0, 1.1), 0.8 ns (grade) | 0.8888 ns | 0.8 ns | 0.8888 ns | 0.8888 ns | `signoff/*.limits.toml` |
+| Latency | at most 37 cycles, the same in every partition | 37 in every partition | 37 in every partition | 37 in every partition | 37 in every partition | bench run workload, sign-off of both levels |
+| Throughput | one lookup a cycle, less one per write | 0 stall cycles | 0 stall cycles | 0 stall cycles | 0 stall cycles | bench run workload, sign-off of both levels |
+| Setup, SS, flat | no negative slack | +43.9 ps (func), +669.6 ps (shift), TNS 0 | +29.7 ps (func), +561.0 ps (shift), TNS 0 | +68.1 ps (func), +669.8 ps (shift), TNS 0 | +68.1 ps (func), +669.8 ps (shift), TNS 0; ring clock +2,220.6 ps (+2,380.0 at 1.3) | `make eco-flat-timing`, `make GRADE=1250 flat-timing`, `make GRADE=r2 flat-timing` |
+| Hold, SS and FF, flat | no negative slack | +34.3 / +9.7 ps (func), +34.3 / +9.7 ps (shift) | +27.6 / +9.8 ps (func), +27.6 / +9.8 ps (shift) | +35.4 / +9.3 ps (func), +35.4 / +9.3 ps (shift) | +35.4 / +9.3 ps (func), +35.4 / +9.3 ps (shift) | as above |
+| Setup and hold, each level | no negative slack at SS, TT and FF | partition +38.1 / +9.7 ps, top +97.9 / +11.4 ps | partition +35.2 / +10.8 ps, top +77.6 / +10.3 ps | partition +57.4 / +8.6 ps, top +138.9 / +12.7 ps | partition of 1.3, changed top +138.9 / +12.7 ps | sign-off of each level |
+| Port budgets | every partition port in each placed copy | met, worst +39.8 ps setup and +5.2 ps hold (func), +270.9 ps and +5.2 ps (shift) | met, worst +29.1 ps setup and +13.4 ps hold (func), +182.9 ps and +13.4 ps (shift) | met, worst +17.3 ps setup and +7.3 ps hold (func), +353.8 ps and +7.3 ps (shift) | met, worst +17.3 ps setup and +7.3 ps hold (func) | `make handoff` |
+| Request input, response output, ring ports | 400 ps, 445 ps, 2.0 ns | constrained as required | constrained as required | constrained as required | constrained as required | `constraints/feltre_sgc*.func.sdc`, sign-off of the top |
+| Clock insertion, flat | at most 595 ps | 310.2 ps at SS, 213.3 ps at FF | 317.5 ps at SS, 217.5 ps at FF | 327.2 ps at SS, 219.8 ps at FF | 327.2 ps at SS, 219.8 ps at FF | `make eco-clock-report`, `make GRADE=1250 clock-report`, `make GRADE=r2 clock-report`, `make handoff` |
+| Clock skew, flat | at most 100 ps over every flop and SRAM clock pin | 42.0 ps at SS, 36.8 ps at FF over 19,484 sinks | 49.9 ps at SS, 40.4 ps at FF over 19,484 sinks | 46.3 ps at SS, 34.7 ps at FF over 19,044 sinks, spare registers included | 46.3 ps at SS, 34.7 ps at FF over 19,044 sinks | as above |
+| Hold buffers | under 10% of cell area | 2.66% in the partition, 4.60% of the top's own, every delay cell counted (2.25% by name at 1.2) | 2.99% in the partition, 4.60% of the top's own, every delay cell counted (2.42% by name at 1.2) | 2.85% in the partition, 5.65% of the top's own, every delay cell counted | as 1.3, 5.65% of the top's own | final stage of each level |
+| Partition utilization | 53% | 53.1% at global placement | 53.1% at global placement in 1.1's outline | 53.0% at global placement with spares in its own outline | the partition of 1.3 | `make part-check`, `make GRADE=r2 part-check` |
+| Channels between partitions | at most 12 um | 11.868 um | 11.868 um | 11.976 um | 11.976 um | `make top-check-final` |
+| SLVT share | at most 32% of cells | 2.11% in the partition, 4.1% at the top | 3.34% in the partition, 4.46% at the top | 2.0% in the partition, 4.26% at the top | as 1.3, 4.26% at the top | final stage of each level |
+| Layers | partitions M1-M6, top M1-M7, M8-M9 power | as required | as required | as required | as required; the change uses M1 to M4, V4 and above unchanged | `make part-check top-check-final`, sign-off routing |
+| Static IR drop | at most 3% per rail, shared between the levels | partition 0.48%, top 1.09%, 1.57% together | partition 0.49%, top 1.53%, 2.02% together | partition 0.23%, top 1.05%, 1.29% together | partition 0.23%, top 1.05%, 1.29% together | sign-off of each level |
+| Power, workload at TT (*estimate*) | reported | partition 62.9 mW, whole block 256.3 mW | partition 66.7 mW, whole block 272.1 mW | partition 56.5 mW, whole block 230.9 mW | whole block 230.9 mW | sign-off of each level |
+| Outline | about 1.3:1, frozen at RTL freeze | 445.616 x 342.6 um (1.30:1), partition 191.808 x 154.98 um | the same, held by `make grade-drop-in` | 424.88 x 328.68 um (1.29:1), partition 181.44 x 147.96 um, held by `make GRADE=r2 top-check-final` (no die goal in its limits yet) | 424.88 x 328.68 um, held by its die area goal (139,650 um2) | sign-off goal `die_area_um2`, `make top-check-final` |
+| Monitor keep-out | about 30 x 30 um, no cells, no signal routing | 30.024 x 30.24 um at a third of the die height, empty | the same | 30.024 x 30.24 um at a third of the die height, empty | as 1.3, empty | `make top-check-final` |
+| Scan | full scan, shift at 100 MHz | 8 chains per partition, 9 at the top, every chain shifts | the same | the same, spare registers in the chains | the chains of 1.3, every chain shifts | `make scan-shift` |
+| Size | about 102,000 cells and 36 SRAMs placed, first estimate | 15,764 per partition and 8,461 at the top, 71,517 and 36 SRAMs | 16,581 per partition and 8,601 at the top, 74,925 and 36 SRAMs | 15,288 per partition and 8,777 at the top, 69,929 and 32 SRAMs | as 1.3, 0 cells added, one spare taken | final stage of each level |
+| ECO of 1.1 (own targets) | cells moved 0, removed 0, added at most 100 per partition, clock tree unchanged | 0 moved, 0 removed, 17 added, 4 resized, 43 nets rerouted, clock tree unchanged | not an ECO: a full build | not an ECO: a new base layer with spares (184 in the partition, 96 at the top) | metal-only: 0 added, removed, resized, moved, 5 nets rerouted, V1 M2 V2 M3 V3 M4 changed | sign-off frozen check of the partition |
 
 ## Closed and open
 
 Closed:
 
+- Release 1.4: the rules-per-leaf code in the interface with its table of parts and releases, the RTL,
+  bench, model and case patches, a bench written from the interface that fails on the 1.3 RTL, the
+  metal-only change from one spare gate with its start checked against the 1.3 release run, its frozen
+  check (0 cells added, removed, resized or moved, 5 nets rerouted), the list of changed layers from the
+  two GDS files, its design review (rows 21 to 32), its own checks, hand-off and sign-off (see Release
+  1.4 for the verdicts).
+- The derivative's die is held by the specification's limits (its die area goal, added to the lock at
+  release 1.4) as well as by the project's check.
 - The two-rule derivative: its plan with sizes by unit against 1.1, outline, die, spares and spine grid,
   its design review (findings 13 to 20, each with its fix and covering run), its patch set, bench with
   its own cases (12 runs and the leaf half 1 case, 100% line and branch coverage, every mutant bar),
@@ -123,7 +160,8 @@ Closed:
 - The drop-in check of the grade against 1.1, with a failing case for each item.
 - Hand-off of both grades, with stand-alone constraints that read flat and with the partitions' Liberty
   views, each checked both ways.
-- Release 1.0, signed off at b2693b2 (`runs/release-1.0.rst`).
+- Release 1.0, signed off at b2693b2 (`runs/release-1.0.rst`), and again by `make signoff-1.0` on the
+  release commit of 1.4 (SIGNOFF PASS on `sgc_partition` and `feltre_sgc`, figures equal to 1.0's).
 
 Open, and known limits of what was checked:
 
@@ -133,14 +171,21 @@ Open, and known limits of what was checked:
   database equals the final DEF byte for byte, which the check refuses ("frozen.start is the final
   layout itself"), and a netlist start can't show placement. `make eco-top-unchanged` stands in, so the
   top of 1.1 is not signed off at the release bars. The check was tried again for release 1.3 on the
-  release build of 1.2 (`--only frozen`) and stopped with the same message.
-- The derivative's limits carry no die area goal yet. Its die (424.88 x 328.68 um, 139,650 um2) and
-  ratio (1.29) are held by the project's check (`make GRADE=r2 top-check top-check-final`), and the goal
-  is to be added to the specification's limits at that outline after this release.
-- The derivative can't report its rule count on the ring: a leaf half 1 write is accepted and dropped,
-  and the chip's software must know the part (*Feltre-SGC integration notes*, section Two-rule
-  derivative). Its RTL is 1.1's with the parameter alone changed, so no status field was added.
-- The spare-cell ECO procedure is written down but was not rehearsed on a routed layout.
+  release build of 1.2 and for release 1.4 on the release build of 1.3 (`--only frozen`), and stopped
+  with the same message.
+- Parts built from the derivative's metal layers of 1.3 would read code 0 and be taken for four-rule
+  parts; those layers are withdrawn, and nothing on the ring tells such a part apart.
+- The change of 1.4 took a spare gate. Taking a spare register (QN alone, the reset term into D) or a
+  spare delay cell is written down in the plan but was not rehearsed.
+- The ring node gives code 0 for a `RULES_PER_LEAF` outside 2 to 4, with no elaboration check, and no
+  part with three rules has been built, so code 2 is checked by the model's tests alone.
+- The scratch route of the change holds the other nets' wiring at the LEF's spacing, not at a
+  non-default rule's. For this change no new wire comes nearer a net with such a rule than 1.3's
+  wiring did, checked once by geometry.
+- No drawn mutant landed on the new constant; copies of the RTL that write the code into every frame or
+  drop it for four ring cycles after a reset fail the bench. The workload run makes no status read, and
+  a code missing for one ring cycle after a core reset could pass, since the reads there start every
+  second ring cycle.
 - The derivative's partition clock pins are 9.1 ps apart flat (planned at most 8 ps, 3.8 ps at 1.1),
   within every limit.
 - The grade's top IR drop stays at 1.53% (its spine grid is 1.1's). The cause is traced to the spine's
@@ -163,14 +208,15 @@ Open, and known limits of what was checked:
 - The hand-off check compares the top's worst slacks both ways, not every endpoint: endpoint by
   endpoint, views and flat differ by up to 1.7 ps on paths that are not the worst
   (`runs/handoff-sdc-views.rst`).
-- `make signoff-1.0` was run neither on the 1.2 nor on the 1.3 release builds.
+- `make signoff-grades` was not run on the release commit of 1.4, which changes files that the grades'
+  builds read (see Release 1.4); their figures are those of the release run of 1.3.
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off and is not part of this repository,
 and the synthesis, place-and-route, simulation and equivalence tools listed with their versions and
 steps in [tools/README.rst](tools/README.rst). It also uses make, patch, Python 3 with pytest, Verilator,
-OpenROAD with its Python, OpenSTA, KLayout, SymbiYosys with Yices, and the ASAP7 platform of
+OpenROAD with its Python, OpenSTA, KLayout with its Python module, SymbiYosys with Yices, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`). `build/` may be a link to a cache
 folder.
 
@@ -192,22 +238,33 @@ proves it equal to its RTL and runs `--early` on it, then builds the partition's
 checks it and runs `--early` on the top's placed DEF. The top is judged placed rather than synthesized
 because its shift constraints name the scan flops, which exist only after the scan swap. The drop-in
 check's cases run as well. For the derivative, whose RTL set is its own, CI runs the model tests of its
-patched copy, sign-off's lock, design, bench and mutants on `sgc_partition_r2` and the lock on
+patched copy, sign-off's lock, design, bench, coverage and mutants on `sgc_partition_r2` and the lock on
 `feltre_sgc_r2`, its partition through global placement with its floorplan and scan check, equivalence
 proof and `--early`, and its placed top with its check and `--early`, and the SRAM row, spare list and
-annotation cases. A clean clone of bf4bfa9 with an empty HOME and a bare environment (`env -i` with
-PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin alone, so the distribution's Python)
-passed in 793 s, beside the release runs (`runs/release-1.3.rst`).
+annotation cases. `sgc_partition_wildcard_ports` gets coverage too, so every distinct RTL set has it.
+For release 1.4 CI runs the model tests of its patched copy, sign-off's lock, design, bench, coverage
+and mutants on `feltre_sgc_r2_rule_count`, the bench on the 1.3 RTL, which must fail
+(`make rule-count-bench-1.3`), and the GDS layer comparison's cases. The metal-only change itself
+needs the routed top of 1.3, which CI does not build, so it runs in `make signoff-derivative` and not
+in CI. A clean clone of c7270cf with an empty HOME and `env -i` with PATH=/usr/local/bin:/usr/bin:/bin
+alone passed in 849 s, beside the release runs (`runs/release-1.4.rst`).
 
 Main targets:
 
 - `make signoff` runs `make signoff-derivative` and then `make signoff-grades`; each can also run alone
   in a clean clone. `signoff-derivative` builds the derivative, runs its own checks, signs off its
-  partition and then its top, and writes its hand-off. `signoff-grades` rebuilds the 1.0 layouts and the
+  partition and then its top, makes the metal-only change of 1.4, runs its own checks and signs it off,
+  and writes the hand-off of both tops. `signoff-grades` rebuilds the 1.0 layouts and the
   ECO of 1.1 on them, builds the 1.25 GHz grade in full, runs every own check of both grades, the
   sign-off command on the grade's two configurations and on 1.1's two, each partition before its top,
   and the hand-off. Each fails at the end if any step failed. `SIGNOFF_WRAP` goes in front of every
   sign-off run (for example a lock that keeps two clones' runs from overlapping).
+- `make rule-count-top` makes the metal-only change of release 1.4 on the derivative's routed top
+  (`build/r2/rule_count/feltre_sgc`), `make rule-count-flat rule-count-simulations rule-count-layers
+  rule-count-floorplan-check` time it flat, run its scan shift and four-state checks, list the changed
+  layers from the two GDS files and check its floorplan, `make rule-count-bench-sim
+  rule-count-bench-1.3` run its bench in the simulator and on the 1.3 RTL, which must fail, and
+  `make rule-count-handoff` writes its hand-off to `build/r2/rule_count/handoff`.
 - `make GRADE=r2 TARGET` runs any stage or check of the derivative (for example `part-gds part-views`,
   `top-gds`, `flat-timing clock-report`, `part-check top-check`, `part-spares top-spares`, `handoff`).
 - `make signoff-1.0` signs off the 1.0 configurations on the 1.0 layouts.
@@ -219,8 +276,9 @@ Main targets:
   the top's database of 1.1 with it; `make eco-paths` reports the rule compare path before and after.
 - `make eco-flat-timing eco-clock-report` times both levels of 1.1 flat and writes the clock report.
 - `make handoff` writes the hand-off of 1.1 to `build/handoff/`, of the 1.25 GHz grade to
-  `build/1250/handoff/` and of the derivative to `build/r2/handoff/` (`make handoff-grades` the first
-  two alone, `make GRADE=r2 handoff` the derivative's alone), and fails on a missed partition budget or a stand-alone constraint file that
+  `build/1250/handoff/`, of the derivative of 1.3 to `build/r2/handoff/` (the start of the change, whose
+  metal layers are withdrawn) and of the derivative of 1.4 to `build/r2/rule_count/handoff/`
+  (`make handoff-grades` the first two alone, `make GRADE=r2 handoff` the 1.3 derivative's alone), and fails on a missed partition budget or a stand-alone constraint file that
   does not give the flow's slacks.
 - `make scan-shift xcheck reset-proof` run the scan shift simulation, the four-state reset check and the
   reset-length proof.
