@@ -84,9 +84,11 @@ its builds read: ``tools/router_stage.tcl`` (entries for the three new stages), 
 setting for the top's folder, which defaults to the old one), ``flow/handoff.mk`` and ``flow/spares.mk``
 (settings for the changed top's hand-off, which default to the old values). Their stamps therefore change
 and make would rebuild them. The figures of the grades and of release 1.1 are those of the release run
-of 1.3. The same changed files rebuilt the derivative's layouts equal to 1.3's and the 1.0 layouts equal
-to those of 1.3's grades run, byte for byte, databases and DEFs, which 1.1 starts from; the 1.25 GHz
-grade was not rebuilt.
+of 1.3. In a third clean clone of c7270cf, ``make GRADE=1250 part-gds top-gds`` and ``make eco-part-gds
+eco-top-gds`` (513 s, exit 0) rebuilt both levels of the 1.25 GHz grade and of 1.1 with every DEF,
+database, netlist and extraction equal byte for byte to those of 1.3's grades run, and the derivative's
+and the 1.0 layouts came out equal too, so those verdicts stand on the same layouts. Their sign-off
+configurations did not change.
 
 Known to be open
 ~~~~~~~~~~~~~~~~

@@ -319,8 +319,12 @@ simulation (24 of 24).
 
 ``make signoff-grades`` was not run on c7270cf. The commit changes files that the grades' builds read
 (``tools/router_stage.tcl``, ``tools/sim.mk``, ``flow/handoff.mk``, ``flow/spares.mk``), in entries and
-settings whose defaults keep the grades' behaviour, so make would rebuild them, and the 1.25 GHz grade was
-not rebuilt. Their figures stay those of the release run of 1.3.
+settings whose defaults keep the grades' behaviour, so make rebuilds them. In a third clean clone of
+c7270cf, ``make GRADE=1250 part-gds top-gds`` and ``make eco-part-gds eco-top-gds`` took 513 s and exited
+0, and every DEF, database, netlist and extraction of both levels of the 1.25 GHz grade and of 1.1 equals
+that of 1.3's grades clone byte for byte (SHA-256). Their sign-off configurations did not change, so their
+figures and verdicts stay those of the release run of 1.3, on the same layouts. Their stand-alone
+constraints, hand-off and own checks were not rerun.
 
 The frozen check of ``feltre_sgc_wildcard_ports`` was tried again with ``--only frozen`` on the build of
 1.3's grades clone and stopped as before (``incompatible database schema revision 0.139 > 0.129``), so
@@ -329,7 +333,7 @@ the top of 1.1 stays open on its tool row.
 Not run or not checked
 ----------------------
 
-- The grades' and 1.1's release run (above).
+- The grades' and 1.1's sign-off, own checks and hand-off (above); their layouts were rebuilt and compared.
 - Taking a spare register or delay cell: not needed by this change.
 - The three-rule code: in the RTL, model and bench, but no part is built with it.
 - DRC ran on sign-off's sample of 284 of the top's 1,419 windows. In the first build's layout sign-off the

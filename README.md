@@ -43,8 +43,10 @@ PASS on `sgc_partition_r2` (28 checks), `feltre_sgc_r2` (30 checks) and `feltre_
 clone took 5,118 s (85 minutes) and gave SIGNOFF PASS on `sgc_partition` (27 checks) and `feltre_sgc`
 (29 checks), with the lock check passed. `make signoff-grades` was not run on the release commit,
 although it changes files that the grades' builds read (the router's stage table, the simulator's and
-the hand-off's settings, whose defaults keep the old values): the grades' and 1.1's figures are those of
-the release run of 1.3, and the same files rebuilt the derivative's and the 1.0 layouts byte for byte.
+the hand-off's settings, whose defaults keep the old values). A third clean clone rebuilt the layouts of
+the 1.25 GHz grade and of 1.1 from it (513 s) with every DEF, database, netlist and extraction equal
+byte for byte to those of 1.3's release run, as the derivative's and the 1.0 layouts came out, so the
+grades' and 1.1's figures and verdicts are those of the release run of 1.3, on the same layouts.
 
 ## Release 1.3
 
@@ -209,7 +211,8 @@ Open, and known limits of what was checked:
   endpoint, views and flat differ by up to 1.7 ps on paths that are not the worst
   (`runs/handoff-sdc-views.rst`).
 - `make signoff-grades` was not run on the release commit of 1.4, which changes files that the grades'
-  builds read (see Release 1.4); their figures are those of the release run of 1.3.
+  builds read (see Release 1.4). Their layouts rebuilt from it equal 1.3's byte for byte, and their
+  figures and verdicts are those of the release run of 1.3.
 
 ## Tools
 
