@@ -388,3 +388,173 @@ the new paths (+2,205.7 ps setup at SS, +80.7 ps hold at FF), or in the
 consistency of the three stages, whose netlist stage gave the same DEF and
 database when run again.
 
+
+Low-power revision
+------------------
+
+Release 1.5 changes the clock structure of the partition, so it got the same
+review before its RTL patch and tree step were written (source: Design review
+of the low-power revision). Readers who had no part in the change took the
+requirements and the plan's new section (*Feltre-SGC plan*, section
+Low-power revision), with the RTL and the tree step of 1.1 that it changes,
+and worked through them the enables in and after a core reset, a write in
+its slot at each target, a read in scan capture and scan shift, the gate's
+timing and drive, the SRAM's lead and input hold at FF, what the model
+copy's check can and can't see, and the power figures. Rows 33 to 36 were
+found in a first reading of the change's description, before work began, and
+rows 37 to 46 by that review. The plan was fixed before the patch was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - 1.1's tree step takes every SRAM clock pin off the clock net and hangs
+       it on the ungated tree, so the new gate would drive nothing and the
+       power would not change; and a gate of the design's size
+       (``ICGx1``) can't drive an SRAM clock pin within the slew limit.
+     - moderate
+     - A tree step of the revision's own hangs each gate's clock pin on the
+       tap and leaves the SRAM pin behind the gate; the wrapper offers a
+       gate of its own size (row 37).
+     - tree step's SRAM clock lines and the hand-off's clock report (gate
+       in front of every SRAM pin); sign-off's clock slew and hold checks;
+       the model copy's check in sign-off's bench and netlist runs
+   * - 34
+     - The partition's goal and the top's did not agree, and once the
+       partitions draw differently the top's figure counts partition 0's
+       activity four times.
+     - minor
+     - The goals as locked: 48.0 mW for the partition, the top's 200.0 mW
+       less its own 4.7 mW shared by four. The top's figure is reported as
+       a bound with every copy at partition 0's activity.
+     - sign-off's power goals of both levels; README and release notes
+   * - 35
+     - A bench check on the SRAM clocks can't be a new bench run (twelve
+       runs is sign-off's most) and may not reach inside the design.
+     - moderate
+     - The check is in the revision's own copy of the SRAM model, named as
+       the macro model in both of the revision's configurations.
+     - ``make lp-model-cases`` (the copy fails on 1.1's RTL); sign-off's
+       bench and netlist runs of the revision
+   * - 36
+     - A review that reads the patch finds a fault in the plan only after
+       the patch is written.
+     - minor
+     - The plan's section and these rows land in a commit ahead of the RTL
+       patch and the tree step.
+     - the repository's history
+   * - 37
+     - A gate into the SRAM's own buffer takes about 110 ps at SS, twice 1.1's
+       55 ps buffer. The taps that would keep the 30 ps lead lie two tree
+       levels above 1.1's, where level 7 and the leaf halves have none in
+       reach, so three or four SRAMs would land 20 to 35 ps off their
+       target, with about 6 ps of lead left at FF.
+     - moderate
+     - The wrapper's gate is ``ICGx4_ASAP7_75t_SL`` (48 ps at SS into
+       28 fF), which drives the pin itself and takes the place of 1.1's
+       buffer, its taps and its first estimate.
+     - tree step's SRAM clock lines (target and measured arrival); flat
+       skew and SRAM input hold at FF
+   * - 38
+     - The enable path's budget (720 ps) left out the launching register's
+       clock to output and the derate, and cited a section that did not
+       exist.
+     - minor
+     - About 590 ps for logic and wire, term by term; measured slack of
+       each enable path in the plan's measured section.
+     - enable path report of the revision's build
+   * - 39
+     - The SRAM clock pins were given as 46% of the block; the plan's own
+       figures give 42.5% (36 × 3.03 of 256.33 mW).
+     - minor
+     - Corrected.
+     - power breakdown of 1.1
+   * - 40
+     - In the cycle in which the partition's reset register first loads 1
+       the enables still come from the state before the reset, so one SRAM
+       edge passes after reset is asserted, possibly a write under way; the
+       plan said no enable is high after reset.
+     - minor
+     - The plan states that at most edge r + 1 passes, that a write there
+       is reported dropped as in 1.1, and that every enable is 0 and known
+       from edge r + 2.
+     - bench runs core_reset and write_order on the revision's RTL; the
+       four-state reset check
+   * - 41
+     - In scan capture the SRAM is clocked by the state loaded by shift, not
+       by a captured state, and shift and capture both read and write the
+       SRAMs.
+     - minor
+     - Worded so, with the SRAM contents unknown after a scan test, as in
+       1.1.
+     - scan shift through every chain of the revision's netlists
+   * - 42
+     - The copy's time for unknown read data had no period to count from,
+       a delay timed from each access would wipe the data of a read in the
+       next cycle, and a random start could trip the clock check.
+     - minor
+     - The period comes from ``+period_ns``, a newer access starts the time
+       again, and a rise at time 0 or with the clock or enable unknown is
+       not judged.
+     - ``make lp-model-cases`` (unit bench and its faulty copies); sign-off's
+       netlist runs from random starts
+   * - 43
+     - The copy's check can't see an enable high when no lookup needs the
+       level (``table_enable`` stuck at 1), which changes no result, costs
+       about 2.5 mW, and which sign-off's mutants set aside as a RAM's pins
+       while idle.
+     - minor
+     - The copy prints each SRAM's edges when asked, and a check compares
+       them with the workload's accesses; it must fail with one level's
+       enable forced high.
+     - ``make lp-access-counts``
+   * - 44
+     - Sign-off's bench runs in two states, where the unknown read data of
+       either model is a fixed word, often all zeros, which reads as an
+       empty node with good parity; a register that takes read data in an
+       idle cycle then fails only where the walk should have gone on.
+     - minor
+     - The copy gives a word that fails every parity check (bits 63 and 127
+       set) once read data has expired; a copy of the RTL whose node
+       register takes ``valid_read`` in place of ``walk_read`` must fail the
+       bench.
+     - ``make lp-model-cases``
+   * - 45
+     - Energy per lookup had no lookup count, the window of the energy was
+       not stated, and the top's figure is a bound only if partition 0 has
+       the most accesses, not only the most lookups.
+     - minor
+     - Lookups and each SRAM's accesses from a replay of the bench's own
+       log, equal to a count in the simulation; the whole run, reset, writes
+       and allowance included; partition 0 has the most accesses on every
+       SRAM.
+     - ``make workload-accesses`` and its cases
+   * - 46
+     - The tree step's first action was given as taking the SRAM pin off the
+       clock net, which after synthesis is on the gate's output; the gate's
+       lookup and its protection from repair were not stated; the gate's
+       slew was given at TT.
+     - minor
+     - Worded as the step works: the gate is the pin's driver, its clock pin
+       leaves the net, and it keeps dont_touch; 357 ps at SS against 227 ps.
+     - tree step log
+
+The review found no fault in the write slot at each target (the gate passes
+exactly edge 3k + 4 of level k and edge 28 of the addressed leaf half, and
+no lookup reads that SRAM there), in scan shift (every gate open through
+``scan_en``), in taking the gate off the clock net before the tree (left on
+it, the tree builder balances the SRAM behind it with no lead), in the lead
+at FF with the gate (about 24 ps for 30 at SS), in read-data hold (data at
+about 196 ps against 35 ps needed), in the insertion (set by the late flops),
+in the registers that take read data (their enables are the registered
+access of the cycle before), in the enable terms as the plan gives them, in
+the power arithmetic, or in the consistency of the two goals (the partition's
+48.0 mW gives the top's 200.0 mW while the top's own power stays under
+8.0 mW).

@@ -1527,3 +1527,330 @@ Sign-off's equivalence check proves the changed top's netlist equal to the
 synthesized netlist of the patched RTL, and its RTL check compares it with the
 patched RTL. The scan shift through all nine chains and the four-state reset
 check run on the changed top as at 1.3.
+
+Low-power revision
+------------------
+
+Release 1.5 is a revision of the 1.125 GHz part with the function of release
+1.1 and a power goal: at most 48.0 mW for the partition and 200.0 mW for the
+block, in mode ``func`` at TT on the bench's workload run (specification
+limits of ``sgc_partition_lp`` and ``feltre_sgc_lp``). It is a drop-in for
+1.1: same die, partition outline and places, pins, pin order and keep-out,
+same function, ring and bench.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Sign-off's power figures of release 1.1 (release run of 1.3), with
+``power/instances.tsv`` sorted by cell kind:
+
+.. list-table:: Release 1.1, power at TT on the workload run, mW
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Share
+     - Partition (``dut.u_part0``)
+     - Note
+   * - SRAMs, Liberty
+     - 28.96
+     - nine SRAMs at 3.19 to 3.24 each, of which 3.03 is the clock pin:
+       1.345 pJ on each edge, every cycle
+   * - SRAMs, allowance
+     - 27.00
+     - 3.0 mW for each SRAM, added by sign-off whatever the SRAM does
+   * - flip-flops
+     - 3.72
+     - 4,228 flops
+   * - clock-tree buffers
+     - 2.49
+     - 284 buffers, the SRAM clock buffers among them
+   * - other logic
+     - 0.73
+     - gates 0.60, clock gates 0.08, hold cells 0.05
+   * - total
+     - 62.91
+     - leakage 1.18 of it; the shares add to 62.90 by rounding
+
+The top's figure, 256.33 mW, is its own 4.70 mW (clock 1.82, flops 1.66,
+logic 1.23) and each of the four partitions at the partition's figure. The
+SRAMs are 89% of the partition and 87% of the block, and 42.5% of the block
+is the SRAMs' clock pins (36 × 3.03 mW). A level's SRAM is enabled only when the walk goes on at
+that level or a write lands there, yet its clock pin is charged on every edge.
+
+Power figures
+~~~~~~~~~~~~~
+
+The figures of the revision are taken as those of 1.1: the same workload run
+of the bench, the partition on ``dut.u_part0`` (the busiest on the
+workload), the same allowance, mode and corner. Once the SRAM clocks follow
+their accesses the four partitions no longer draw alike, and the top's figure,
+which counts each copy at the partition's figure, is a bound with every copy
+at the activity of partition 0. Where a copy's own figure is given, it comes
+from sign-off's power check run on that copy's instance, in an output folder
+of its own, and is named so. Energy per lookup is partition 0's workload
+energy over partition 0's lookups in that run.
+
+SRAM clock gate
+~~~~~~~~~~~~~~~
+
+The SRAM wrapper ``sgc_sram_256x128`` puts a clock gate in front of the
+SRAM's clock pin. Its enable is the SRAM's ``ce_in`` (a read or a write), and
+its test enable is ``scan_en``, as for every other gate. The two leaf SRAMs
+and the seven level SRAMs are gated alike; the wrapper takes ``scan_en`` from
+the level or the leaf store. The patch is ``revision/lp/rtl.patch``, applied
+to 1.1's sources.
+
+The gate drives the SRAM's clock pin itself. The design's gate,
+``ICGx1_ASAP7_75t_R``, would take 357 ps of slew at SS on the pin's 25 fF,
+against the 227 ps that the SRAM's Liberty reaches, and a second cell behind
+it (a gate into the SRAM's own ``BUFx4`` buffer) takes about 110 ps at SS,
+twice 1.1's 55 ps buffer, so that the taps that give the lead would lie two
+tree levels higher than 1.1's. The wrapper therefore offers a gate of its own,
+``ICGx4_ASAP7_75t_SL``: 48 ps and 56 ps of slew at SS into 28 fF, about the
+delay of 1.1's buffer, so that it takes that buffer's place and 1.1's taps,
+reach and first estimate still serve. Nine SLVT cells are added to each
+partition.
+
+Each enable is one term behind registers:
+
+- level k: ``walk_child[k-1] | level_write[k]``, the level above's decode
+  registers through one AND (``walk_decode & child_decode &
+  parity_ok_decode``), or the write token and target decode;
+- leaf half h: ``leaf_read | leaf_write[h]``, where ``leaf_read`` is level 7's
+  decode registers through two or three gates;
+- the root has no SRAM.
+
+The gate's latch closes at the gate's clock edge, which comes the lead
+(30 ps) and the gate's delay (about 50 ps) before the registers' mean arrival.
+An enable path at SS then has the period (888.8 ps) less the lead and the
+gate (80 ps), the latch's setup (52 to 70 ps), the uncertainty (27 ps), the
+launching register's clock to output (about 105 ps) and the derate on the
+clock paths (about 15 ps): about 590 ps for logic and wire, against 100 to
+200 ps. The slack of each enable path after the tree step is measured and
+given in *Low-power revision, measured*.
+
+Clock tree step
+~~~~~~~~~~~~~~~
+
+1.1's step takes every SRAM clock pin off the clock net before the tree and
+hangs it, through a buffer of its own, on the tap of the register tree that
+brings it 30 ps ahead of the registers that drive its inputs. Left as it is,
+it would leave the new gate unclocked and the power unchanged; and left on
+the clock net, the gate would be a node of the tree, which balances the SRAM
+behind it to the registers with no lead. The revision's step is a script of
+its own (``flow/partition/cts_sram_gates.tcl``, chosen by a setting of the
+revision's build), so that the layouts of 1.0 to 1.4 rebuild byte for byte:
+
+1. Each SRAM's gate is found as the driver of the SRAM's clock pin, and must
+   be the wrapper's ``ICGx4`` (the step stops otherwise). Before the tree,
+   each gate's clock pin leaves the clock net; the SRAM pin stays on the
+   gate's output.
+2. After the tree, each gate's clock pin is hung on the tap that brings the
+   SRAM pin nearest to 30 ps ahead of the mean arrival at the registers that
+   drive its inputs, with the gate measured in the path. The gate is placed
+   halfway between the tap and the pin, and up to four taps within 60 um are
+   tried, as in 1.1. The gate keeps dont_touch, as 1.1's buffer did.
+3. The step prints, for each SRAM pin, the gate and the tap that drive it,
+   its arrival and its target; the hand-off's clock report gives each SRAM
+   pin's gate, arrival and lead in every placed copy.
+
+SRAM lead and input hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM's early clock covers its input hold: 50 ps in its typical view,
+55 ps with the derate, and 8 ps of uncertainty, on 138 input pins of each of
+nine SRAMs (*Hold*). At FF the clock buffers run at a little over half their
+SS delay, so 1.1's 30 ps lead at SS was about 17 ps at FF. With the gate in
+the path the lead at FF is measured, not assumed: the path to watch is
+register to SRAM input at FF, and hold repair may add delay cells there,
+within the hold cells' 10% of cell area. Hold from each SRAM to the register
+that takes its read data (read data at about 196 ps against 35 ps needed)
+and from the spine to the port registers is checked at FF too. Insertion and
+skew are taken flat over every flop and every SRAM clock pin, the SRAM pins
+behind their gates, against 595 ps and 100 ps; the SRAM pins are the early
+sinks, so the skew grows with the largest lead.
+
+Reset, writes and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Reset. Let r be the edge at which the partition's reset register first
+  loads 1. The walk registers and the write token clear at edge r + 1, so
+  the enables of the cycle from r to r + 1 still come from the state before
+  the reset, and the gate passes edge r + 1 at most once: a read, or a write
+  whose token was under way, which the interface then reports dropped, as in
+  1.1. From edge r + 2 every enable is 0 and known, since each term ANDs a
+  register that reset clears. The latch needs no reset: it is transparent in
+  every low phase. After the reset no level is read until a lookup reaches
+  it, and a root written empty reaches none.
+- A write rides the bubble of its slot: the token takes the place of a
+  request that ``req_ready`` refused, so at a level's write edge (3k + 4 for
+  level k, 28 for a leaf half) no lookup reads that level. The write raises
+  that one SRAM's enable for that one edge.
+- Scan shift opens every gate through ``scan_en``, so the SRAMs see every
+  shift clock, as in 1.1. In scan capture ``scan_en`` is low, and an SRAM is
+  clocked when the state loaded by shift enables it. The SRAMs take reads and
+  writes of shifted state in both shift and capture, as in 1.1, so their
+  contents are unknown after a scan test and must be written again.
+
+Verification
+~~~~~~~~~~~~
+
+The locked bench, model and cases of 1.1 run on the revision's RTL
+unchanged. An SRAM clocked while it is not accessed changes no result, so the
+new checks are in the revision's own copy of the SRAM's simulation model
+(``revision/lp/models/fakeram_256x128.sv``), named as the macro model in both
+of the revision's sign-off configurations:
+
+- It fails on a clock rise with ``ce_in`` low. This catches a gate held open
+  (a test enable stuck high, a mutant on the gate's enable that differs from
+  ``ce_in``) and a tree step that hangs the SRAM on the ungated tree. It is
+  seen to fail on 1.1's RTL, which clocks every SRAM on every edge
+  (``make lp-model-cases``). A rise at time 0, or with the clock or the
+  enable unknown, is not judged: sign-off's netlist runs start from random
+  states, and the latch, transparent while the clock is low, shares its
+  enable with ``ce_in``.
+- It can't see an enable that is high when no lookup needs the level, since
+  the gate's enable is ``ce_in`` itself (``table_enable`` stuck at 1 changes
+  no result and costs about 2.5 mW). Asked by a plusarg, it prints each
+  SRAM's clock edges, and ``make lp-access-counts`` compares them on the
+  workload run with the accesses that the workload must make (*Power
+  budget*); it fails on a copy of the RTL with one level's enable forced
+  high.
+- An access whose clock is stopped shows in the results.
+
+The locked model gives unknown read data after an edge with ``ce_in`` low,
+which is what catches a register that takes read data in a cycle with no
+access. Behind a gate that edge never comes, and sign-off's bench runs in
+two states, where unknown data is some fixed word. The copy therefore holds
+read data for one and a half clock periods after the latest access (the
+period from the bench's ``+period_ns``, which sign-off gives every run; a
+newer access starts the time again) and then gives a word that fails every
+parity check (bits 63 and 127 set, the rest 0), so that a node or rule
+taken from it gives a parity error at the ports in both simulators. The
+registers that take read data keep 1.1's enables, the registered access of
+the cycle before (``walk_read`` for the node register, ``read_pending`` for
+the rule word); a copy of the RTL whose node register takes ``valid_read``
+in place of ``walk_read`` must fail the bench.
+
+The locked model stays the macro model of every other configuration and of
+the scan and four-state simulations, whose runs with ``scan_en`` high would
+fail on the copy by design. Coverage and mutants run on the revision's RTL set
+at the bars of 1.0. Equivalence is proved after global placement in CI and on
+the final netlist at sign-off.
+
+Power budget
+~~~~~~~~~~~~
+
+The workload run of the bench gives partition 0 14,739 of its 24,425
+lookups in 24,845 cycles (22,062.8 ns; partitions 1 to 3 take 5,196, 2,802
+and 1,688), and each SRAM's accesses, counted by replaying the run from the
+bench's own log (``make workload-accesses``, equal to a count of ``ce_in``
+in the simulation). The energy is taken over the whole run, reset and the
+162 writes included, with the allowance. At 1.1 partition 0 took 1,387.9 nJ,
+94.2 pJ a lookup. A gated SRAM's clock pin then costs
+2 × 1.345 pJ for each access:
+
+.. list-table:: Partition 0 on the workload: accesses and SRAM clock power (estimates)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - SRAM
+     - Reads
+     - Writes
+     - Enabled cycles
+     - Clock pin, mW (1.1: 3.03)
+   * - level1
+     - 9,343
+     - 2
+     - 37.6%
+     - 1.14
+   * - level2
+     - 9,153
+     - 2
+     - 36.9%
+     - 1.12
+   * - level3
+     - 7,835
+     - 2
+     - 31.5%
+     - 0.96
+   * - level4
+     - 6,178
+     - 2
+     - 24.9%
+     - 0.75
+   * - level5
+     - 5,491
+     - 2
+     - 22.1%
+     - 0.67
+   * - level6
+     - 4,807
+     - 2
+     - 19.4%
+     - 0.59
+   * - level7
+     - 4,188
+     - 2
+     - 16.9%
+     - 0.51
+   * - leaf0, leaf1
+     - 8,935 each
+     - 11, 12
+     - 36.0%
+     - 1.09 each
+
+The levels near the root are read far more often than the 16% that the
+mean of 1.84 levels a lookup suggests, since every lookup that reaches level
+k has read each level above it. The SRAM clock pins fall from 27.3 to 7.9 mW,
+19.4 mW less; their other pins (about 0.19 mW each) and the allowance stay.
+
+.. list-table:: Partition 0 on the workload, mW (estimates)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Share
+     - 1.1
+     - Revision
+     - Saving
+   * - seven level SRAMs, Liberty
+     - 22.53
+     - 7.1
+     - 15.5
+   * - two leaf SRAMs, Liberty
+     - 6.44
+     - 2.6
+     - 3.9
+   * - SRAM allowance
+     - 27.00
+     - 27.00
+     - 0
+   * - flops, tree, gates and logic
+     - 6.94
+     - 6.9
+     - about 0.1 (the SRAM clock buffers behind their gates)
+   * - partition
+     - 62.91
+     - 43.5
+     - 19.4
+
+Partition 0 has the most accesses of the four on every one of its nine
+SRAMs (level 1: 9,345 against 4,590, 2,235 and 1,073), so the top's figure,
+which counts it four times, is a bound. The partition's figure is then about
+43.5 mW against 48.0 mW, about
+65 pJ a lookup, and the top's bound about 4 × 43.5 + 4.7 = 178.7 mW
+against 200.0 mW. After the gate the next shares are the gated flops
+(3.51 mW, 4,097 flops), the tree builder's clock buffers (2.34 mW, 275
+cells) and, at the top, its own tree and flops (2.1 mW). Each further change
+needs a reason from the measured breakdown and a measured saving, and gives
+no timing margin away.
+
+Layout
+~~~~~~
+
+The revision is built afresh, as the 1.25 GHz grade was, in 1.1's partition
+outline (191.808 × 154.98 um, its SRAM row and pins) at 53% at global
+placement, and its top in 1.1's floorplan. The drop-in check holds its
+partition abstract and top DEF against 1.1's: size and every pin of the
+partition, die, top pins, partition places and orientations and the
+keep-out.
