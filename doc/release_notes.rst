@@ -5,13 +5,17 @@ Release 1.4
 -----------
 
 Release 1.4 gives word 1 of an accepted status read the part's rules-per-leaf code in bits 11:8: 0 for
-four rules, 1 for two and 2 for three (*Feltre-SGC interface*, section Parts and the rules-per-leaf code).
-The two-rule derivative returns 1 through a metal-only change on its routed top of release 1.3, made from
-one spare gate. Releases 1.0 to 1.3 build as before.
+four rules, 1 for two and 2 for three (*Feltre-SGC interface*, section Parts and the rules-per-leaf code),
+so that software can tell the derivative from a four-rule part before it loads leaves. The two-rule
+derivative returns 1 through a metal-only change on its routed top of release 1.3, made from one spare
+gate. The plan derives the change (*Feltre-SGC plan*, section Rules-per-leaf code), and the design
+review covers it (*Feltre-SGC design review*, rows 21 to 32). Releases 1.0 to 1.3 build as before.
+Release 1.4 is built from commit c7270cf.
 
 Withdrawn: the metal layers of release 1.3's derivative. It reads 0, as a four-rule part does, so software
 would load four-rule leaves into it and lose rules 2 and 3 of every leaf without an error. Every derivative
-must be built from the metal layers of release 1.4. Its base layers are unchanged.
+must be built from the metal layers of release 1.4. Its base layers are taken as taped out and are
+unchanged.
 
 What is new
 ~~~~~~~~~~~
@@ -90,6 +94,8 @@ database, netlist and extraction equal byte for byte to those of 1.3's grades ru
 and the 1.0 layouts came out equal too, so those verdicts stand on the same layouts. Their sign-off
 configurations did not change.
 
+Details are in *Release 1.4, rules-per-leaf code on the derivative* among the run records.
+
 Known to be open
 ~~~~~~~~~~~~~~~~
 
@@ -107,9 +113,13 @@ Release 1.3
 
 Release 1.3 adds the two-rule derivative for a smaller chip: the RTL of release 1.1 with
 ``RULES_PER_LEAF`` at 2, so that each partition keeps one leaf SRAM, eight SRAMs in all, and the
-block 32. It has its own partition outline (181.44 × 147.96 um) and die (424.88 × 328.68 um, 1.29), is
+block 32. It has its own partition outline (181.44 × 147.96 um) and die (424.88 × 328.68 um, 1.29:1), is
 closed at 1.125 GHz against the limits of 1.0 with its own cell ceilings (``signoff/*_r2.limits.toml``),
-and carries spare cells at both levels. Releases 1.0, 1.1 and 1.2 build as before.
+and carries spare cells at both levels. It closed in its first build, without an ECO (*Two-rule
+derivative, first build* among the run records). The plan derives its outline, spares and spine grid
+(*Feltre-SGC plan*, section Two-rule derivative), and the design review covers it (*Feltre-SGC design
+review*, findings 13 to 20). Releases 1.0, 1.1 and 1.2 build as before. Release 1.3 is built from commit
+6739090.
 
 What is new
 ~~~~~~~~~~~
@@ -129,10 +139,10 @@ What is new
 - Spare cells at both levels, about 1% of the cell area: the gate kinds of release 1.1's ECO, buffers,
   delay cells, ties and spare registers in the scan chains and on the clock tree, four of the top's on
   ``ring_clk``. The hand-off lists them.
-- The spine's M5 straps stand at 5.4 um, phased from the spine's edges. The 1.25 GHz grade's top drop
-  had risen from 1.09% to 1.53% at the spine's south-west corner, which lay 10.6 um from the nearest
-  strap, and a clock tree buffer placed on the bottom rail beside the request port buffers took it
-  the rest of the way (*Feltre-SGC plan*, section Two-rule derivative).
+- The spine's M5 straps stand at 5.4 um, phased from the spine's edges, which halves the spine's IR
+  drop. The 1.25 GHz grade's top drop had risen from 1.09% to 1.53% at the spine's south-west corner,
+  which lay 10.6 um from the nearest strap, and a clock tree buffer placed on the bottom rail beside the
+  request port buffers took it the rest of the way (*Feltre-SGC plan*, section Two-rule derivative).
 - The floorplan stops on a partition netlist whose SRAMs differ from its row, such as one with nine.
 - The hold-cell share counts every delay cell whatever its name, at every level and configuration, so
   the 1.1 and 1.25 GHz figures rise a little against release 1.2's.
@@ -143,8 +153,9 @@ Verdicts
 ~~~~~~~~
 
 The release run was split by design into two clean clones of 6739090 beside the locked folder, each with
-an empty build folder, whose sign-off runs were kept one at a time by a lock. ``make signoff-derivative``
-took 4,793 s (80 minutes), exited 0, passed every own check of the derivative and wrote its hand-off:
+an empty build folder, whose sign-off runs were kept one at a time by a lock (``SIGNOFF_WRAP``).
+``make signoff-derivative`` took 4,793 s (80 minutes), exited 0, passed every own check of the derivative
+and wrote its hand-off:
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +184,12 @@ took 4,793 s (80 minutes), exited 0, passed every own check of the derivative an
 ``signoff run --release`` on the same build gave SIGNOFF PASS on ``sgc_partition_r2`` (28 checks) and
 ``feltre_sgc_r2`` (30 checks), so the derivative is signed off at the release bars.
 
+.. figure:: figures/layout_r2.png
+   :width: 70%
+
+   Routed top level of the two-rule derivative, M2 to M7, from the release run of 1.3: 424.88 x 328.68
+   um, four partitions of 181.44 x 147.96 um with eight SRAMs each around the spine.
+
 ``make signoff-grades`` in the other clone took 15,088 s (251 minutes, part of it waiting on the lock while the derivative's sign-off runs held it) and gave release 1.2's verdicts again, on
 layouts equal to 1.2's byte for byte: SIGNOFF PASS on ``sgc_partition_1250`` (27 checks),
 ``feltre_sgc_1250`` (29) and ``sgc_partition_wildcard_ports`` (29), and SIGNOFF OPEN on
@@ -181,6 +198,8 @@ both grades passed and their hand-off was written.
 
 After the release commit, ``make handoff`` also hands off the derivative, and ``make handoff-grades``
 hands off the two grades alone (82cdeba).
+
+Details are in *Release 1.3, the two-rule derivative* among the run records.
 
 Release 1.2
 -----------
@@ -194,10 +213,12 @@ at a core clock period of 0.8 ns against the same limits as 1.1 (``signoff/*_125
 What is new
 ~~~~~~~~~~~
 
-- The grade is built in full, not as an ECO: the RTL of 1.1 is synthesized again for 0.8 ns, and both
-  levels are laid out with the flow of 1.0 under ``build/1250`` (``make GRADE=1250``). Synthesis maps to
-  LVT in place of RVT, and the layout's repairs take cells back to RVT where their slack allows. The
-  partition keeps 1.1's outline by a fixed die height.
+- The grade is built in full, not as an ECO: the RTL of 1.1 (1.0's with the patch of 1.1 applied to a
+  copy) is synthesized again for 0.8 ns, and both levels are laid out with the flow of 1.0 under
+  ``build/1250`` (``make GRADE=1250``). Synthesis maps to LVT in place of RVT, and the layout's repairs
+  take cells back to RVT where their slack allows. The partition keeps 1.1's outline by a fixed die
+  height. The grade closed in its first build, without an ECO (*1.25 GHz grade, first build* among the
+  run records).
 - The grade's partition takes ``wr_data`` with 500 ps of input delay in place of 600 ps. Every other port
   budget, the top's port delays, the ring clock and the shift clock are those of 1.1.
 - ``make grade-drop-in`` holds the grade's partition abstract (size and every pin) and its top DEF (die,
@@ -215,7 +236,8 @@ Verdicts
 
 The release run, ``make signoff`` in a clean clone of 2c5bb1d beside the locked folder and with an
 empty build folder, took 9,326 s (155 minutes). It rebuilt 1.0 and the ECO of 1.1 on it, built the
-grade in full, ran every own check of both grades and signed off the four configurations:
+grade in full, ran every own check of both grades, wrote the hand-off of both grades and signed off the
+four configurations:
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +283,8 @@ and ``feltre_sgc_1250`` (30 checks), so the 1.25 GHz grade is signed off at the 
 On 1.1 it gave SIGNOFF PASS on ``sgc_partition_wildcard_ports`` (30 checks) and SIGNOFF FAIL on
 ``feltre_sgc_wildcard_ports``, whose frozen item, open as a fault of the tool, fails at the release bars;
 its other 30 checks passed.
+
+Details are in *Release 1.2, the 1.25 GHz grade* among the run records.
 
 Known to be open
 ~~~~~~~~~~~~~~~~

@@ -9,125 +9,64 @@ cycle. Table writes arrive on a 200 MHz register ring and take one request slot 
 
 The block is built in ASAP7 as the top level `feltre_sgc` with four placed copies of one hardened
 partition `sgc_partition`, 36 SRAMs in all, in two speed grades that drop into the same place of the
-chip: 1.125 GHz (releases 1.0 and 1.1) and 1.25 GHz (release 1.2). Release 1.3 adds a two-rule
-derivative for a smaller chip: two rules per leaf, 32 SRAMs, at 1.125 GHz in a die of its own, with
-spare cells at both levels. Release 1.4 gives the ring's status read the part's rules-per-leaf code,
-made on the derivative by a metal-only change from one spare gate, and withdraws the derivative's
-metal layers of 1.3. The specification is
-`doc/interface.rst`, the plan with its floorplan, clocking and derived budgets is `doc/plan.rst`, and
-chip integration reads `doc/integration.rst`. The releases are described in `doc/release_notes.rst`.
+chip, 1.125 GHz and 1.25 GHz. A two-rule derivative for a smaller chip has 32 SRAMs at 1.125 GHz in a
+die of its own. The specification is the [*Feltre-SGC interface*](doc/interface.rst), the
+[*Feltre-SGC plan*](doc/plan.rst) gives the floorplan, clocking and derived budgets, and chip
+integration reads the [*Feltre-SGC integration notes*](doc/integration.rst).
 
-![Routed top level of the two-rule derivative, M2 to M7, from the release run of 1.3: 424.88 x 328.68 um, four partitions of 181.44 x 147.96 um with eight SRAMs each around the spine.](doc/figures/layout_r2.png)
+<img src="doc/figures/layout_1250.png" width="480" alt="Routed top level of the 1.25 GHz grade">
 
-![Routed top level of the 1.25 GHz grade, M2 to M7, from the release run of 1.2. Its die, partition places, pins and keep-out are those of 1.1.](doc/figures/layout_1250.png)
-
-## Release 1.4
-
-Release 1.4 gives word 1 of an accepted status read a rules-per-leaf code in bits 11:8 (0 four rules,
-1 two, 2 three), so that software can tell the derivative from a four-rule part before it loads leaves.
-The derivative's base layers are taken as taped out: its top of release 1.3 is changed by metal alone,
-from one spare AO22 (`spare_ao22_w1_1`) that makes bit 8, with five nets routed again on M2 to M4 and
-every other wire held (`make rule-count-top`). The masks that change are V1, M2, V2, M3, V3 and M4.
-The derivative of 1.3 reads 0, as a four-rule part does, so its metal layers are withdrawn. The RTL,
-bench, model and case changes are patches in `eco/rule_count`; the plan's section Rules-per-leaf code
-derives the change, and the design review's rows 21 to 32 cover it. The run record is
-`runs/release-1.4.rst`.
-
-Release 1.4 is built from commit c7270cf. Its release run was two clean clones of that commit beside the
-locked folder, each with an empty build folder, with the sign-off runs of both kept one at a time by a
-lock. `make signoff-derivative` took 8,255 s (138 minutes) and gave SIGNOFF PASS on `sgc_partition_r2`
-(27 checks), `feltre_sgc_r2` (29 checks) and `feltre_sgc_r2_rule_count` (30 checks, its frozen check
-with 0 cells added, removed, resized or moved and 5 nets rerouted, and the die area goal); every own
-check passed and both hand-offs were written. `signoff run --release` on the same build gave SIGNOFF
-PASS on `sgc_partition_r2` (28 checks), `feltre_sgc_r2` (30 checks) and `feltre_sgc_r2_rule_count` (31 checks), so all three are signed off at the release bars. `make signoff-1.0` in the other
-clone took 5,118 s (85 minutes) and gave SIGNOFF PASS on `sgc_partition` (27 checks) and `feltre_sgc`
-(29 checks), with the lock check passed. `make signoff-grades` was not run on the release commit,
-although it changes files that the grades' builds read (the router's stage table, the simulator's and
-the hand-off's settings, whose defaults keep the old values). A third clean clone rebuilt the layouts of
-the 1.25 GHz grade and of 1.1 from it (513 s) with every DEF, database, netlist and extraction equal
-byte for byte to those of 1.3's release run, as the derivative's and the 1.0 layouts came out, so the
-grades' and 1.1's figures and verdicts are those of the release run of 1.3, on the same layouts.
-
-## Release 1.3
-
-Release 1.3 adds the two-rule derivative: the RTL of 1.1 with `RULES_PER_LEAF` at 2 (one leaf SRAM in
-each partition, 32 in all) as a patch set in `derivative/r2`, its own cases, a partition of
-181.44 x 147.96 um and a die of 424.88 x 328.68 um (1.29:1), spare cells at both levels, and a spine grid
-that halves the spine's IR drop. `make GRADE=r2` builds it under `build/r2`. It closed in its first
-build, without an ECO (`runs/derivative-r2-first-build.rst`). The plan's section Two-rule derivative
-derives its outline, spares and grid, and the design review's findings 13 to 20 cover it. The run
-record is `runs/release-1.3.rst`.
-
-Release 1.3 is built from commit 6739090. Its release run was split by design into two clean clones of
-that commit beside the locked folder, each with an empty build folder, with the sign-off runs of both
-clones kept one at a time by a lock (`SIGNOFF_WRAP`). `make signoff-derivative` took 4,793 s (80 minutes)
-and gave SIGNOFF PASS on `sgc_partition_r2` (27 checks) and `feltre_sgc_r2` (29 checks);
-every own check of the derivative passed and its hand-off was written. `signoff run --release` on the
-same build passed at both levels (SIGNOFF PASS `sgc_partition_r2`, 28 checks, and `feltre_sgc_r2`, 30
-checks), so the derivative is signed off at the release bars. `make signoff-grades` in the other clone
-took 15,088 s (251 minutes, part of it waiting on the lock while the derivative's sign-off runs held it) and gave the verdicts of release 1.2 again: SIGNOFF PASS on `sgc_partition_1250`,
-`feltre_sgc_1250` and `sgc_partition_wildcard_ports`, and SIGNOFF OPEN on `feltre_sgc_wildcard_ports` on
-its frozen tool row alone; every own check of both grades passed and their hand-off was written. Every
-layout it built equals release 1.2's byte for byte.
-
-## Release 1.2
-
-Release 1.2 adds the 1.25 GHz grade of release 1.1: the same RTL (1.0's with the patch of 1.1 applied
-to a copy), bench and function, synthesized and laid out afresh for a core period of 0.8 ns, in 1.1's die,
-partition outline, partition places, pins and keep-out. `make GRADE=1250` builds it under `build/1250`,
-and `make grade-drop-in` holds its partition abstract and top DEF to 1.1's. It closed in its first build,
-without an ECO: synthesis maps to LVT, and the layout's repairs take cells back to RVT where their slack
-allows (`runs/grade-1250-first-build.rst`). The top of 1.1 is now a database of its own, and the
-hand-off's stand-alone constraints of the top read both flat and with the partitions' Liberty views.
-The run record is `runs/release-1.2.rst`.
-
-Release 1.2 is built from commit 2c5bb1d. Its release run, `make signoff` in a clean clone of that
-commit beside the locked folder with an empty build folder, took 155 minutes. It gave SIGNOFF PASS on
-`sgc_partition_1250`, `feltre_sgc_1250` and `sgc_partition_wildcard_ports`, and SIGNOFF OPEN on
-`feltre_sgc_wildcard_ports`, whose one open item is the frozen check that sign-off's OpenROAD can't run
-(below); every own check of both grades passed, and the hand-off of both grades was written.
-`signoff run --release` on the same build passed at both levels of the grade (SIGNOFF PASS
-`sgc_partition_1250`, 28 checks, and `feltre_sgc_1250`, 30 checks). On 1.1 it passed on the partition (`sgc_partition_wildcard_ports`, 30 checks) and failed on the top
-(`feltre_sgc_wildcard_ports`) on its frozen item alone, which the release bars do not admit open; the
-top of 1.1 is not signed off.
+*Routed top level of the 1.25 GHz grade, M2 to M7, from the release run of 1.2. Its die, partition
+places, pins and keep-out are those of 1.1.*
 
 ## Targets and results
 
-The 1.125 GHz and 1.25 GHz columns come from the release run of 1.2 (2c5bb1d), `make signoff` in a clean
-clone with an empty build folder; the 1.125 GHz column measures the layouts of release 1.1, which that
-run rebuilt. The grades' release run of 1.3 (6739090) rebuilt both byte for byte with the same sign-off
-figures, and only their hold-cell share moved, since it now counts every delay cell. The derivative's column comes from its release run of 1.3 (6739090), whose layouts equal
-those of its first build byte for byte, and the release run of 1.4 (c7270cf) rebuilt them byte for byte
-with the same sign-off figures. The last column, the derivative with the rules-per-leaf code, comes from
-the release run of 1.4 (c7270cf): its partition is 1.3's, and its top is the changed top.
-Slack is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, hold also at FF. SRAM
-paths, power and IR drop rest on a typical-only SRAM model and are estimates. Run records are in `runs/`,
-and `runs/index.rst` lists them.
+The [*Feltre-SGC release notes*](doc/release_notes.rst) describe each release in its own section. Each
+release run was made in a clean clone of the release commit with an empty build folder.
 
-| Target | Required | 1.125 GHz (release 1.1 layouts) | 1.25 GHz (release 1.2 grade) | Two-rule derivative (release 1.3) | Derivative, rules-per-leaf code (release 1.4) | Where |
-|---|---|---|---|---|---|---|
-| Core clock | 0.8888 ns (1.0, 1.1), 0.8 ns (grade) | 0.8888 ns | 0.8 ns | 0.8888 ns | 0.8888 ns | `signoff/*.limits.toml` |
-| Latency | at most 37 cycles, the same in every partition | 37 in every partition | 37 in every partition | 37 in every partition | 37 in every partition | bench run workload, sign-off of both levels |
-| Throughput | one lookup a cycle, less one per write | 0 stall cycles | 0 stall cycles | 0 stall cycles | 0 stall cycles | bench run workload, sign-off of both levels |
-| Setup, SS, flat | no negative slack | +43.9 ps (func), +669.6 ps (shift), TNS 0 | +29.7 ps (func), +561.0 ps (shift), TNS 0 | +68.1 ps (func), +669.8 ps (shift), TNS 0 | +68.1 ps (func), +669.8 ps (shift), TNS 0; ring clock +2,220.6 ps (+2,380.0 at 1.3) | `make eco-flat-timing`, `make GRADE=1250 flat-timing`, `make GRADE=r2 flat-timing` |
-| Hold, SS and FF, flat | no negative slack | +34.3 / +9.7 ps (func), +34.3 / +9.7 ps (shift) | +27.6 / +9.8 ps (func), +27.6 / +9.8 ps (shift) | +35.4 / +9.3 ps (func), +35.4 / +9.3 ps (shift) | +35.4 / +9.3 ps (func), +35.4 / +9.3 ps (shift) | as above |
-| Setup and hold, each level | no negative slack at SS, TT and FF | partition +38.1 / +9.7 ps, top +97.9 / +11.4 ps | partition +35.2 / +10.8 ps, top +77.6 / +10.3 ps | partition +57.4 / +8.6 ps, top +138.9 / +12.7 ps | partition of 1.3, changed top +138.9 / +12.7 ps | sign-off of each level |
-| Port budgets | every partition port in each placed copy | met, worst +39.8 ps setup and +5.2 ps hold (func), +270.9 ps and +5.2 ps (shift) | met, worst +29.1 ps setup and +13.4 ps hold (func), +182.9 ps and +13.4 ps (shift) | met, worst +17.3 ps setup and +7.3 ps hold (func), +353.8 ps and +7.3 ps (shift) | met, worst +17.3 ps setup and +7.3 ps hold (func) | `make handoff` |
-| Request input, response output, ring ports | 400 ps, 445 ps, 2.0 ns | constrained as required | constrained as required | constrained as required | constrained as required | `constraints/feltre_sgc*.func.sdc`, sign-off of the top |
-| Clock insertion, flat | at most 595 ps | 310.2 ps at SS, 213.3 ps at FF | 317.5 ps at SS, 217.5 ps at FF | 327.2 ps at SS, 219.8 ps at FF | 327.2 ps at SS, 219.8 ps at FF | `make eco-clock-report`, `make GRADE=1250 clock-report`, `make GRADE=r2 clock-report`, `make handoff` |
-| Clock skew, flat | at most 100 ps over every flop and SRAM clock pin | 42.0 ps at SS, 36.8 ps at FF over 19,484 sinks | 49.9 ps at SS, 40.4 ps at FF over 19,484 sinks | 46.3 ps at SS, 34.7 ps at FF over 19,044 sinks, spare registers included | 46.3 ps at SS, 34.7 ps at FF over 19,044 sinks | as above |
-| Hold buffers | under 10% of cell area | 2.66% in the partition, 4.60% of the top's own, every delay cell counted (2.25% by name at 1.2) | 2.99% in the partition, 4.60% of the top's own, every delay cell counted (2.42% by name at 1.2) | 2.85% in the partition, 5.65% of the top's own, every delay cell counted | as 1.3, 5.65% of the top's own | final stage of each level |
-| Partition utilization | 53% | 53.1% at global placement | 53.1% at global placement in 1.1's outline | 53.0% at global placement with spares in its own outline | the partition of 1.3 | `make part-check`, `make GRADE=r2 part-check` |
-| Channels between partitions | at most 12 um | 11.868 um | 11.868 um | 11.976 um | 11.976 um | `make top-check-final` |
-| SLVT share | at most 32% of cells | 2.11% in the partition, 4.1% at the top | 3.34% in the partition, 4.46% at the top | 2.0% in the partition, 4.26% at the top | as 1.3, 4.26% at the top | final stage of each level |
-| Layers | partitions M1-M6, top M1-M7, M8-M9 power | as required | as required | as required | as required; the change uses M1 to M4, V4 and above unchanged | `make part-check top-check-final`, sign-off routing |
-| Static IR drop | at most 3% per rail, shared between the levels | partition 0.48%, top 1.09%, 1.57% together | partition 0.49%, top 1.53%, 2.02% together | partition 0.23%, top 1.05%, 1.29% together | partition 0.23%, top 1.05%, 1.29% together | sign-off of each level |
-| Power, workload at TT (*estimate*) | reported | partition 62.9 mW, whole block 256.3 mW | partition 66.7 mW, whole block 272.1 mW | partition 56.5 mW, whole block 230.9 mW | whole block 230.9 mW | sign-off of each level |
-| Outline | about 1.3:1, frozen at RTL freeze | 445.616 x 342.6 um (1.30:1), partition 191.808 x 154.98 um | the same, held by `make grade-drop-in` | 424.88 x 328.68 um (1.29:1), partition 181.44 x 147.96 um, held by `make GRADE=r2 top-check-final` (no die goal in its limits yet) | 424.88 x 328.68 um, held by its die area goal (139,650 um2) | sign-off goal `die_area_um2`, `make top-check-final` |
-| Monitor keep-out | about 30 x 30 um, no cells, no signal routing | 30.024 x 30.24 um at a third of the die height, empty | the same | 30.024 x 30.24 um at a third of the die height, empty | as 1.3, empty | `make top-check-final` |
-| Scan | full scan, shift at 100 MHz | 8 chains per partition, 9 at the top, every chain shifts | the same | the same, spare registers in the chains | the chains of 1.3, every chain shifts | `make scan-shift` |
-| Size | about 102,000 cells and 36 SRAMs placed, first estimate | 15,764 per partition and 8,461 at the top, 71,517 and 36 SRAMs | 16,581 per partition and 8,601 at the top, 74,925 and 36 SRAMs | 15,288 per partition and 8,777 at the top, 69,929 and 32 SRAMs | as 1.3, 0 cells added, one spare taken | final stage of each level |
-| ECO of 1.1 (own targets) | cells moved 0, removed 0, added at most 100 per partition, clock tree unchanged | 0 moved, 0 removed, 17 added, 4 resized, 43 nets rerouted, clock tree unchanged | not an ECO: a full build | not an ECO: a new base layer with spares (184 in the partition, 96 at the top) | metal-only: 0 added, removed, resized, moved, 5 nets rerouted, V1 M2 V2 M3 V3 M4 changed | sign-off frozen check of the partition |
+- Release 1.0 (b2693b2), the 1.125 GHz block: section Release 1.0.
+- Release 1.1 (862af52), wildcard ports by an ECO on 1.0's layouts: section Release 1.1.
+- Release 1.2 (2c5bb1d), the 1.25 GHz grade in 1.1's die: section Release 1.2. Its release run gives the
+  1.125 GHz column, on the layouts of 1.1 that it rebuilt, and the 1.25 GHz column.
+- Release 1.3 (6739090), the two-rule derivative with spare cells: section Release 1.3. Its release run
+  gives the derivative's column, on layouts equal to its first build's byte for byte, and rebuilt both
+  grades byte for byte with the same figures but for the hold-cell share, which now counts every delay
+  cell.
+- Release 1.4 (c7270cf), the rules-per-leaf code in the status read, made on the derivative by a
+  metal-only change from one spare gate, with 1.3's derivative metal layers withdrawn: section
+  Release 1.4. Its release run gives the last column (1.3's partition with the changed top) and rebuilt
+  the derivative of 1.3 byte for byte with the same sign-off figures.
+- Release 1.5, a low-power revision of the 1.125 GHz part (`sgc_partition_lp`, `feltre_sgc_lp`), is
+  planned (*Feltre-SGC plan*, section Low-power revision); its column is pending.
+
+Slack is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, hold also at FF. SRAM
+paths, power and IR drop rest on a typical-only SRAM model and are estimates. The run records are in
+`runs/`, listed in [*Runs*](runs/index.rst).
+
+| Target | Required | 1.125 GHz (release 1.1 layouts) | 1.25 GHz (release 1.2 grade) | Two-rule derivative (release 1.3) | Derivative, rules-per-leaf code (release 1.4) | 1.5 (low power) | Where |
+|---|---|---|---|---|---|---|---|
+| Core clock | 0.8888 ns (1.0, 1.1), 0.8 ns (grade) | 0.8888 ns | 0.8 ns | 0.8888 ns | 0.8888 ns | pending | `signoff/*.limits.toml` |
+| Latency | at most 37 cycles, the same in every partition | 37 in every partition | 37 in every partition | 37 in every partition | 37 in every partition | pending | bench run workload, sign-off of both levels |
+| Throughput | one lookup a cycle, less one per write | 0 stall cycles | 0 stall cycles | 0 stall cycles | 0 stall cycles | pending | bench run workload, sign-off of both levels |
+| Setup, SS, flat | no negative slack | +43.9 ps (func), +669.6 ps (shift), TNS 0 | +29.7 ps (func), +561.0 ps (shift), TNS 0 | +68.1 ps (func), +669.8 ps (shift), TNS 0 | +68.1 ps (func), +669.8 ps (shift), TNS 0; ring clock +2,220.6 ps (+2,380.0 at 1.3) | pending | `make eco-flat-timing`, `make GRADE=1250 flat-timing`, `make GRADE=r2 flat-timing` |
+| Hold, SS and FF, flat | no negative slack | +34.3 / +9.7 ps (func), +34.3 / +9.7 ps (shift) | +27.6 / +9.8 ps (func), +27.6 / +9.8 ps (shift) | +35.4 / +9.3 ps (func), +35.4 / +9.3 ps (shift) | +35.4 / +9.3 ps (func), +35.4 / +9.3 ps (shift) | pending | as above |
+| Setup and hold, each level | no negative slack at SS, TT and FF | partition +38.1 / +9.7 ps, top +97.9 / +11.4 ps | partition +35.2 / +10.8 ps, top +77.6 / +10.3 ps | partition +57.4 / +8.6 ps, top +138.9 / +12.7 ps | partition of 1.3, changed top +138.9 / +12.7 ps | pending | sign-off of each level |
+| Port budgets | every partition port in each placed copy | met, worst +39.8 ps setup and +5.2 ps hold (func), +270.9 ps and +5.2 ps (shift) | met, worst +29.1 ps setup and +13.4 ps hold (func), +182.9 ps and +13.4 ps (shift) | met, worst +17.3 ps setup and +7.3 ps hold (func), +353.8 ps and +7.3 ps (shift) | met, worst +17.3 ps setup and +7.3 ps hold (func) | pending | `make handoff` |
+| Request input, response output, ring ports | 400 ps, 445 ps, 2.0 ns | constrained as required | constrained as required | constrained as required | constrained as required | pending | `constraints/feltre_sgc*.func.sdc`, sign-off of the top |
+| Clock insertion, flat | at most 595 ps | 310.2 ps at SS, 213.3 ps at FF | 317.5 ps at SS, 217.5 ps at FF | 327.2 ps at SS, 219.8 ps at FF | 327.2 ps at SS, 219.8 ps at FF | pending | `make eco-clock-report`, `make GRADE=1250 clock-report`, `make GRADE=r2 clock-report`, `make handoff` |
+| Clock skew, flat | at most 100 ps over every flop and SRAM clock pin | 42.0 ps at SS, 36.8 ps at FF over 19,484 sinks | 49.9 ps at SS, 40.4 ps at FF over 19,484 sinks | 46.3 ps at SS, 34.7 ps at FF over 19,044 sinks, spare registers included | 46.3 ps at SS, 34.7 ps at FF over 19,044 sinks | pending | as above |
+| Hold buffers | under 10% of cell area | 2.66% in the partition, 4.60% of the top's own, every delay cell counted (2.25% by name at 1.2) | 2.99% in the partition, 4.60% of the top's own, every delay cell counted (2.42% by name at 1.2) | 2.85% in the partition, 5.65% of the top's own, every delay cell counted | as 1.3, 5.65% of the top's own | pending | final stage of each level |
+| Partition utilization | 53% | 53.1% at global placement | 53.1% at global placement in 1.1's outline | 53.0% at global placement with spares in its own outline | the partition of 1.3 | pending | `make part-check`, `make GRADE=r2 part-check` |
+| Channels between partitions | at most 12 um | 11.868 um | 11.868 um | 11.976 um | 11.976 um | pending | `make top-check-final` |
+| SLVT share | at most 32% of cells | 2.11% in the partition, 4.1% at the top | 3.34% in the partition, 4.46% at the top | 2.0% in the partition, 4.26% at the top | as 1.3, 4.26% at the top | pending | final stage of each level |
+| Layers | partitions M1-M6, top M1-M7, M8-M9 power | as required | as required | as required | as required; the change uses M1 to M4, V4 and above unchanged | pending | `make part-check top-check-final`, sign-off routing |
+| Static IR drop | at most 3% per rail, shared between the levels | partition 0.48%, top 1.09%, 1.57% together | partition 0.49%, top 1.53%, 2.02% together | partition 0.23%, top 1.05%, 1.29% together | partition 0.23%, top 1.05%, 1.29% together | pending | sign-off of each level |
+| Power, workload at TT (*estimate*) | reported; for 1.5 at most 48.0 mW per partition and 200.0 mW for the block, mode func | partition 62.9 mW, whole block 256.3 mW | partition 66.7 mW, whole block 272.1 mW | partition 56.5 mW, whole block 230.9 mW | whole block 230.9 mW | pending | sign-off of each level |
+| Outline | about 1.3:1, frozen at RTL freeze | 445.616 x 342.6 um (1.30:1), partition 191.808 x 154.98 um | the same, held by `make grade-drop-in` | 424.88 x 328.68 um (1.29:1), partition 181.44 x 147.96 um, held by `make GRADE=r2 top-check-final` (no die goal in its limits yet) | 424.88 x 328.68 um, held by its die area goal (139,650 um2) | pending | sign-off goal `die_area_um2`, `make top-check-final` |
+| Monitor keep-out | about 30 x 30 um, no cells, no signal routing | 30.024 x 30.24 um at a third of the die height, empty | the same | 30.024 x 30.24 um at a third of the die height, empty | as 1.3, empty | pending | `make top-check-final` |
+| Scan | full scan, shift at 100 MHz | 8 chains per partition, 9 at the top, every chain shifts | the same | the same, spare registers in the chains | the chains of 1.3, every chain shifts | pending | `make scan-shift` |
+| Size | about 102,000 cells and 36 SRAMs placed, first estimate | 15,764 per partition and 8,461 at the top, 71,517 and 36 SRAMs | 16,581 per partition and 8,601 at the top, 74,925 and 36 SRAMs | 15,288 per partition and 8,777 at the top, 69,929 and 32 SRAMs | as 1.3, 0 cells added, one spare taken | pending | final stage of each level |
+| ECO of 1.1 (own targets) | cells moved 0, removed 0, added at most 100 per partition, clock tree unchanged | 0 moved, 0 removed, 17 added, 4 resized, 43 nets rerouted, clock tree unchanged | not an ECO: a full build | not an ECO: a new base layer with spares (184 in the partition, 96 at the top) | metal-only: 0 added, removed, resized, moved, 5 nets rerouted, V1 M2 V2 M3 V3 M4 changed | pending | sign-off frozen check of the partition |
 
 ## Closed and open
 
@@ -137,8 +76,8 @@ Closed:
   bench, model and case patches, a bench written from the interface that fails on the 1.3 RTL, the
   metal-only change from one spare gate with its start checked against the 1.3 release run, its frozen
   check (0 cells added, removed, resized or moved, 5 nets rerouted), the list of changed layers from the
-  two GDS files, its design review (rows 21 to 32), its own checks, hand-off and sign-off (see Release
-  1.4 for the verdicts).
+  two GDS files, its design review (rows 21 to 32), its own checks, hand-off and sign-off (verdicts in
+  the release notes, section Release 1.4).
 - The derivative's die is held by the specification's limits (its die area goal, added to the lock at
   release 1.4) as well as by the project's check.
 - The two-rule derivative: its plan with sizes by unit against 1.1, outline, die, spares and spine grid,
@@ -146,7 +85,7 @@ Closed:
   its own cases (12 runs and the leaf half 1 case, 100% line and branch coverage, every mutant bar),
   both levels built without an ECO, every own check passed (floorplan and scan, equivalence of the
   placed partition with its spares, scan shift, four-state reset check, spare lists), its hand-off
-  with the spare lists, and sign-off of both levels (see Release 1.3 for the verdicts).
+  with the spare lists, and sign-off of both levels (verdicts in the release notes, section Release 1.3).
 - The traced cause of the 1.25 GHz grade's rise in top IR drop, and the derivative's spine grid that
   halves the spine's drop (*Feltre-SGC plan*, section Two-rule derivative).
 - The specification, the plan with its sizes by unit, its review table and the grade's plan, and the
@@ -158,12 +97,13 @@ Closed:
   `feltre_sgc_1250`, and at the release bars with `--release`), flat timing met in both modes at SS and FF, every own check passed,
   the drop-in check against 1.1 passed, and its hand-off written with every partition budget met.
 - Release 1.1's ECO, proved equal to the patched RTL by the equivalence tool and by sign-off's equiv
-  check (`runs/release-1.1.rst`), and its partition signed off.
+  check (*Release 1.1, wildcard ports* among the run records), and its partition signed off.
 - The drop-in check of the grade against 1.1, with a failing case for each item.
 - Hand-off of both grades, with stand-alone constraints that read flat and with the partitions' Liberty
   views, each checked both ways.
-- Release 1.0, signed off at b2693b2 (`runs/release-1.0.rst`), and again by `make signoff-1.0` on the
-  release commit of 1.4 (SIGNOFF PASS on `sgc_partition` and `feltre_sgc`, figures equal to 1.0's).
+- Release 1.0, signed off at b2693b2 (*Release 1.0* among the run records), and again by
+  `make signoff-1.0` on the release commit of 1.4 (SIGNOFF PASS on `sgc_partition` and `feltre_sgc`,
+  figures equal to 1.0's).
 
 Open, and known limits of what was checked:
 
@@ -195,7 +135,7 @@ Open, and known limits of what was checked:
 - The layouts of 1.1 and the grade carry no spare cells.
 - One partition mutant survives (the reset of `u_level1.hit_decode`) at both grades and in the derivative.
   It shows only after a partition reset of one cycle, which the top never sends, as `make reset-proof`
-  shows (`runs/mutants.rst`).
+  shows (*Mutants* among the run records).
 - The rtl check leaves about 110 of 13,967 partition compare points on 20,000 random cycles, not a
   proof, all in `u_level1`'s child counters (109 at 1.1, 112 in the grade, 105 of 13,379 in the
   derivative).
@@ -203,22 +143,22 @@ Open, and known limits of what was checked:
   top; 57 of 285 and 284 of 1,419 in the derivative).
 - SRAM timing, power and IR drop rest on the kit's typical-only SRAM model and are estimates.
 - `scan_en` needs 1.6 ns (1.1) and 2.0 ns (grade) to settle over its tree, so the tester must change it
-  only with the clocks stopped (`doc/integration.rst`).
+  only with the clocks stopped (*Feltre-SGC integration notes*, section Scan).
 - Placed, the design has 71,517 cells at 1.125 GHz, 74,925 in the grade and 69,929 in the derivative
   against the first estimate of 102,000. The plan takes the synthesized sizes as planned, and no logic was added.
 - The top's own logic has no placement regions, since global routing overflowed with them.
 - The hand-off check compares the top's worst slacks both ways, not every endpoint: endpoint by
   endpoint, views and flat differ by up to 1.7 ps on paths that are not the worst
-  (`runs/handoff-sdc-views.rst`).
+  (*Hand-off constraints, read with the views* among the run records).
 - `make signoff-grades` was not run on the release commit of 1.4, which changes files that the grades'
-  builds read (see Release 1.4). Their layouts rebuilt from it equal 1.3's byte for byte, and their
-  figures and verdicts are those of the release run of 1.3.
+  builds read (release notes, section Release 1.4). Their layouts rebuilt from it equal 1.3's byte for
+  byte, and their figures and verdicts are those of the release run of 1.3.
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off and is not part of this repository,
 and the synthesis, place-and-route, simulation and equivalence tools listed with their versions and
-steps in [tools/README.rst](tools/README.rst). It also uses make, patch, Python 3 with pytest, Verilator,
+steps in [`tools/`](tools/README.rst). It also uses make, patch, Python 3 with pytest, Verilator,
 OpenROAD with its Python, OpenSTA, KLayout with its Python module, SymbiYosys with Yices, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`). `build/` may be a link to a cache
 folder.
@@ -250,7 +190,8 @@ and mutants on `feltre_sgc_r2_rule_count`, the bench on the 1.3 RTL, which must 
 (`make rule-count-bench-1.3`), and the GDS layer comparison's cases. The metal-only change itself
 needs the routed top of 1.3, which CI does not build, so it runs in `make signoff-derivative` and not
 in CI. A clean clone of c7270cf with an empty HOME and `env -i` with PATH=/usr/local/bin:/usr/bin:/bin
-alone passed in 849 s, beside the release runs (`runs/release-1.4.rst`).
+alone passed in 849 s, beside the release runs (*Release 1.4, rules-per-leaf code on the derivative*
+among the run records).
 
 Main targets:
 
