@@ -74,6 +74,7 @@ include flow/signoff.mk
 include flow/ci.mk
 include flow/grade.mk
 include flow/derivative.mk
+include flow/lp.mk
 include flow/rule_count.mk
 include flow/rule_count_bench.mk
 include flow/spares.mk

@@ -1638,7 +1638,7 @@ brings it 30 ps ahead of the registers that drive its inputs. Left as it is,
 it would leave the new gate unclocked and the power unchanged; and left on
 the clock net, the gate would be a node of the tree, which balances the SRAM
 behind it to the registers with no lead. The revision's step is a script of
-its own (``flow/partition/cts_sram_gates.tcl``, chosen by a setting of the
+its own (``revision/lp/cts.tcl``, chosen by a setting of the
 revision's build), so that the layouts of 1.0 to 1.4 rebuild byte for byte:
 
 1. Each SRAM's gate is found as the driver of the SRAM's clock pin, and must

@@ -116,14 +116,17 @@ $(PART_FAST_SRAM_LIB): $(SRAM_LIB)
 	@mkdir -p $(dir $@)
 	sed '1s/^library(\([a-z0-9_]*\))/library(\1_$(HOLD_CORNER))/' $< > $@
 
+# The low-power revision's build names a step of its own, which hangs the SRAMs' clock gates on the tree.
+PART_CTS_TCL = flow/partition/cts.tcl
+
 $(PART_STAMPS)/cts: $(PART_DIR)/3_2_place_dp.odb $(PART_FAST_SRAM_LIB) FORCE
-	$(call part_stamp,$(PART_DIR)/3_2_place_dp.odb $(PART_COMMON) $(LIBS_$(HOLD_CORNER)) flow/partition/cts.tcl \
+	$(call part_stamp,$(PART_DIR)/3_2_place_dp.odb $(PART_COMMON) $(LIBS_$(HOLD_CORNER)) $(PART_CTS_TCL) \
 	  flow/common/clocks.tcl flow/common/reports.tcl,$(CTS_SETTINGS) $(SRAM_CLOCK_SETTINGS) $(REPAIR_SETTINGS))
 
 $(PART_DIR)/4_1_cts.odb: $(PART_STAMPS)/cts
 	$(call run_logged,$(PART_TIMED_ENV) IN_DB=$(PART_DIR)/3_2_place_dp.odb OUT_DB=$@ \
 	  OUT_DEF=$(PART_DIR)/4_1_cts.def \
-	  $(call router_run,flow/partition/cts.tcl),$(PART_LOGS)/4_1_cts.log)
+	  $(call router_run,$(PART_CTS_TCL)),$(PART_LOGS)/4_1_cts.log)
 
 # GLOBAL ROUTE AND REPAIR ON ROUTES
 $(PART_STAMPS)/route_global: $(PART_DIR)/4_1_cts.odb FORCE
