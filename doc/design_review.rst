@@ -522,9 +522,11 @@ written.
        idle cycle then fails only where the walk should have gone on.
      - minor
      - The copy gives a word that fails every parity check (bits 63 and 127
-       set) once read data has expired; a copy of the RTL whose node
-       register takes ``valid_read`` in place of ``walk_read`` must fail the
-       bench.
+       set) once read data has expired. A copy of the RTL whose node
+       register takes its word a cycle early fails the bench with
+       parity-error responses. The case first proposed, ``valid_read`` in
+       place of ``walk_read``, changes no response (its extra words are
+       never used) and passes the bench.
      - ``make lp-model-cases``
    * - 45
      - Energy per lookup had no lookup count, the window of the energy was

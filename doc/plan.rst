@@ -1729,8 +1729,12 @@ parity check (bits 63 and 127 set, the rest 0), so that a node or rule
 taken from it gives a parity error at the ports in both simulators. The
 registers that take read data keep 1.1's enables, the registered access of
 the cycle before (``walk_read`` for the node register, ``read_pending`` for
-the rule word); a copy of the RTL whose node register takes ``valid_read``
-in place of ``walk_read`` must fail the bench.
+the rule word). A copy of the RTL whose node register takes its word a cycle
+early (``read_enable`` in place of ``walk_read``) fails the bench, with
+parity-error responses where it took the expired word. A node register that
+takes ``valid_read`` in place of ``walk_read`` does not fail it: it loads
+on every cycle that ``walk_read`` does and more, and its extra words are never
+used, since every output of the decode is ANDed with the walk.
 
 The locked model stays the macro model of every other configuration and of
 the scan and four-state simulations, whose runs with ``scan_en`` high would

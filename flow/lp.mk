@@ -64,7 +64,7 @@ lp-drop-in: lp-sources
 # levels and power read the partition's report, and the hand-off. Every step runs even when an earlier one
 # fails, and the target fails at the end if any did; each level's verdict is its SIGNOFF line.
 LP_OWN_CHECKS := part-check part-equiv top-check top-check-final unit-sizes part-channels scan-shift xcheck
-LP_CHECKS := lp-drop-in lp-model-cases
+LP_CHECKS := lp-drop-in lp-model-cases lp-access-counts lp-access-count-cases
 
 .PHONY: signoff-lp
 signoff-lp: lp-sources
