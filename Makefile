@@ -80,6 +80,7 @@ include flow/rule_count_bench.mk
 include flow/spares.mk
 include flow/power.mk
 include flow/lp_model.mk
+include flow/lp_reports.mk
 
 # The partition of the 1.25 GHz grade. The patched sources are made by this make, so that the parallel
 # jobs of CI, which read them too, make them once.

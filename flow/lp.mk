@@ -64,7 +64,7 @@ lp-drop-in: lp-sources
 # levels and power read the partition's report, and the hand-off. Every step runs even when an earlier one
 # fails, and the target fails at the end if any did; each level's verdict is its SIGNOFF line.
 LP_OWN_CHECKS := part-check part-equiv top-check top-check-final unit-sizes part-channels scan-shift xcheck
-LP_CHECKS := lp-drop-in lp-model-cases lp-access-counts lp-access-count-cases
+LP_CHECKS := lp-drop-in lp-model-cases lp-access-counts lp-access-count-cases lp-enable-paths lp-sram-clocks-cases
 
 .PHONY: signoff-lp
 signoff-lp: lp-sources
@@ -79,6 +79,7 @@ signoff-lp: lp-sources
 	$(call signoff_level,sgc_partition_$(LP)); \
 	$(call signoff_level,feltre_sgc_$(LP)); \
 	$(LP_MAKE) handoff || failed="$$failed handoff/$(LP)"; \
+	$(MAKE) lp-sram-clocks || failed="$$failed lp-sram-clocks"; \
 	if [ -n "$$failed" ]; then echo "signoff-lp: failed:$$failed"; exit 1; fi; \
 	echo "signoff-lp: every own check and the hand-off passed, and no sign-off run failed;" \
 	  "each level's verdict is its SIGNOFF line above"
