@@ -9,7 +9,8 @@ CI_GRADE_BUILD := $(BUILD)/1250
 .PHONY: ci ci-jobs ci-model ci-lock ci-bench-partition ci-bench-top ci-bench-eco ci-release-flow \
   ci-release-early-partition ci-release-early-top ci-sim ci-cases ci-standalone-cases ci-grade-top \
   ci-grade-early-partition ci-grade-early-top ci-bench-derivative ci-derivative-flow ci-derivative-top \
-  ci-derivative-early-partition ci-derivative-early-top ci-bench-rule-count
+  ci-derivative-early-partition ci-derivative-early-top ci-bench-rule-count ci-bench-lp ci-lp-flow \
+  ci-lp-early-partition ci-lp-model
 
 # No Python writes byte code into the sources during the run. It would change the stamp of the ECO's
 # patched copy, which the grade's makes would then make again under the running jobs.
@@ -18,9 +19,9 @@ ci:
 	@echo "ci: every step passed"
 
 # Longest chains first
-ci-jobs: ci-grade-early-top ci-derivative-early-top ci-cases ci-bench-top ci-bench-rule-count ci-bench-eco \
+ci-jobs: ci-grade-early-top ci-derivative-early-top ci-cases ci-bench-top ci-bench-lp ci-bench-rule-count ci-bench-eco \
   ci-bench-derivative ci-bench-partition ci-release-early-top ci-grade-early-partition ci-derivative-early-partition \
-  ci-release-early-partition ci-release-flow ci-lock ci-model ci-standalone-cases
+  ci-release-early-partition ci-lp-early-partition ci-lp-model ci-release-flow ci-lock ci-model ci-standalone-cases
 
 # MODEL
 ci-model: eco-sources derivative-sources rule-count-sources
@@ -31,8 +32,8 @@ ci-model: eco-sources derivative-sources rule-count-sources
 
 # RTL SETS
 # Design, bench, coverage and mutants once for each RTL set: that of 1.0, the ECO's patched copy of it,
-# which the 1.25 GHz grade builds too, the derivative's, and the derivative's with the rules-per-leaf
-# code of release 1.4. The 1.0 partition's set is in the 1.0 top's, whose run gives its coverage. The
+# which the 1.25 GHz grade builds too, the derivative's, the derivative's with the rules-per-leaf code of
+# release 1.4, and the low-power revision's (below). The 1.0 partition's set is in the 1.0 top's, whose run gives its coverage. The
 # other configurations get the lock alone. The change of release 1.4 needs the routed top of 1.3, which
 # CI does not build: its bench runs here, on the RTL, and the 1.3 RTL must fail it.
 ci-bench-partition: eco-sources
@@ -56,12 +57,31 @@ ci-bench-rule-count: rule-count-sources
 	  -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_$(DERIVATIVE)_$(RULE_COUNT)
 	$(MAKE) rule-count-bench-1.3
 
-ci-lock: eco-sources derivative-sources
+ci-lock: eco-sources derivative-sources lp-sources
+	signoff run signoff/feltre_sgc_$(LP).toml --only lock -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_$(LP).lock
 	signoff run signoff/feltre_sgc_$(DERIVATIVE).toml --only lock -j $(CI_THREADS) \
 	  --out $(CI_OUT)/feltre_sgc_$(DERIVATIVE).lock
 	signoff run signoff/feltre_sgc_$(ECO).toml --only lock -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_$(ECO).lock
 	signoff run signoff/sgc_partition_1250.toml --only lock -j $(CI_THREADS) --out $(CI_OUT)/sgc_partition_1250.lock
 	signoff run signoff/feltre_sgc_1250.toml --only lock -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_1250.lock
+
+# LOW-POWER REVISION
+# Its RTL set gets design, bench, coverage and mutants with its SRAM model copy, the copy's own cases and
+# the SRAMs' clock edges against the workload's accesses. Its partition is placed, checked, proved equal
+# to its RTL at global placement, before the tree step, and judged early.
+ci-bench-lp: lp-sources
+	signoff run signoff/sgc_partition_$(LP).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
+	  --out $(CI_OUT)/sgc_partition_$(LP)
+
+ci-lp-model: lp-sources
+	$(MAKE) lp-model-cases lp-access-counts lp-access-count-cases
+
+ci-lp-flow: lp-sources
+	$(LP_MAKE) part-place-global part-check part-equiv
+
+ci-lp-early-partition: ci-lp-flow
+	signoff run signoff/sgc_partition_$(LP).toml --early $(BUILD)/$(LP)/$(PART)/3_1_place_gp.def \
+	  -j $(CI_THREADS) --out $(CI_OUT)/sgc_partition_$(LP).early
 
 # 1.25 GHZ GRADE
 # ci-flow places the grade's partition, checks its floorplan and scan chains and proves it equal to the
@@ -120,4 +140,5 @@ ci-cases: ci-sim
 	$(MAKE) scan-cases xcheck-cases
 
 ci-standalone-cases: floorplan-cases hold-share-cases unit-sizes-cases reset-proof handoff-cases grade-drop-in-cases \
-  derivative-sram-row-cases spares-cases annotation-cases gds-layer-cases
+  derivative-sram-row-cases spares-cases annotation-cases gds-layer-cases power-breakdown-cases workload-accesses-cases \
+  lp-sram-clocks-cases
