@@ -1849,6 +1849,40 @@ cells) and, at the top, its own tree and flops (2.1 mW). Each further change
 needs a reason from the measured breakdown and a measured saving, and gives
 no timing margin away.
 
+Walk-key registers
+~~~~~~~~~~~~~~~~~~
+
+With the SRAM clocks gated the partition measured 43.01 mW, and after the
+allowance (27.0) and the SRAMs (9.29) the largest share is the flops behind
+clock gates, 3.47 mW, with the gated branches of the tree that clock them
+(about 1.6 of the tree's 2.26 mW). Of those flops, the request registers of
+the seven levels take the most: 1,638 flops in three stages a level, loaded
+for every lookup that the partition takes (2.0 mW at 1.1). Each holds the key
+bits still to walk (at level k, 42 − 6(k − 1) of them) and the 56 bits of
+fields below them that the rule match takes. The key bits are used only while
+the walk goes on: the slot in the node stage and the bits passed to the next
+level, whose outputs are all ANDed with the walk. Yet the walk reads level 1
+for 63% of partition 0's lookups and level 7 for 28%.
+
+Each level therefore loads its key bits only for a lookup that reads it: in the
+read stage on ``read_enable``, in the node stage on ``walk_read`` and in the
+decode stage on ``walk_node``, each by a clock gate of its own, while the
+fields keep their gates on ``valid``. Level 7 passes no key bits on. This
+takes 462 flops (the key bits of 21 stages) from every lookup to about half of
+them, weighted by where the walk ends: about 0.3 mW of flops and their clock
+branches, for 20 more clock gates (estimate). The patch is
+``revision/lp/rtl_walk_key.patch``, applied after the SRAM gate's. A key
+register that keeps an old key when the walk has ended changes no output, so
+the bench, the model copy's checks and the equivalence proofs serve as they
+are; the saving is measured on the rebuilt partition against the build with
+the SRAM gate alone: 43.01 to 42.44 mW, 0.57 mW (flops 0.30, the tree's
+buffers 0.18, other logic 0.12, less 0.03 for the new gates and 0.02 for hold
+cells). The deeper gated branches lengthen the partition's clock latency by
+24 ps (203.2 to 227.6 ps at SS in the flow) and widen the flops' spread from
+14.3 to 23.0 ps, within the 40 ps of *Clock tree*; the flow's worst setup
+slack falls from +79.9 to +50.6 ps and the hold cells rise from 848 to 1,175
+(2.06 to 2.84% of cell area).
+
 Layout
 ~~~~~~
 
