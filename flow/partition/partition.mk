@@ -233,9 +233,10 @@ hold-share-cases:
 	$(PYTHON) flow/scripts/hold_share.py $(HOLD_SHARE_CASES)/within_limit.tsv --hold-cells '$(HOLD_CELL_NAMES)' \
 	  --delay-masters '$(HOLD_DELAY_MASTERS)' --not-hold '$(HOLD_EXEMPT_NAMES)' \
 	  --max-pct $(MAX_HOLD_SHARE_PCT)
-	$(foreach case,over_limit malformed delay_masters,! $(PYTHON) flow/scripts/hold_share.py $(HOLD_SHARE_CASES)/$(case).tsv \
+	$(foreach case,over_limit malformed delay_masters,if $(PYTHON) flow/scripts/hold_share.py $(HOLD_SHARE_CASES)/$(case).tsv \
 	  --hold-cells '$(HOLD_CELL_NAMES)' --delay-masters '$(HOLD_DELAY_MASTERS)' \
-	  --not-hold '$(HOLD_EXEMPT_NAMES)' --max-pct $(MAX_HOLD_SHARE_PCT) && echo "$(case): failed as it must";)
+	  --not-hold '$(HOLD_EXEMPT_NAMES)' --max-pct $(MAX_HOLD_SHARE_PCT); then echo "$(case): passed, but must fail"; exit 1; fi; \
+	  echo "$(case): failed as it must";)
 
 # CELLS IN THE SRAM CHANNELS
 # Cells and hold cells in each channel of the SRAM row, and at the mouth of the first one.
