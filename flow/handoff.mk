@@ -29,13 +29,16 @@ HANDOFF_ROUTED_TOP := $(TOP_DIR)
 
 .PHONY: handoff handoff-grades handoff-cases
 
-# Without GRADE, both grades, the derivative of 1.3 and the derivative's changed top of 1.4 are handed
-# off, each into its own folder, and handoff-grades hands off the two grades alone. The derivative's
+# Without GRADE, both grades, the derivative of 1.3, the derivative's changed top of 1.4 and the low-power
+# revision of 1.5 with its SRAM clock table are handed off, each into its own folder, and handoff-grades
+# hands off the two grades alone. The derivative's
 # folder of 1.3 holds the start of the change, whose metal layers are withdrawn.
 handoff: handoff-grades
 ifeq ($(GRADE),)
 	$(DERIVATIVE_MAKE) handoff
 	$(MAKE) rule-count-handoff
+	$(LP_MAKE) handoff
+	$(MAKE) lp-sram-clocks
 endif
 
 handoff-grades: $(HANDOFF)/contents.txt

@@ -60,8 +60,9 @@ lp-drop-in: lp-sources
 	$(MAKE) grade-drop-in DROP_IN_GRADE=$(LP)
 
 # SIGN-OFF OF RELEASE 1.5
-# Both levels built in full, every own check, sign-off of the partition and then of the top, whose check of
-# levels and power read the partition's report, and the hand-off. Every step runs even when an earlier one
+# Both levels built in full, every own check, sign-off of the partition, the power of the other placed
+# copies, sign-off of the top, whose check of levels and power read the partition's report, and the
+# hand-off with its SRAM clock table. Every step runs even when an earlier one
 # fails, and the target fails at the end if any did; each level's verdict is its SIGNOFF line.
 LP_OWN_CHECKS := part-check part-equiv top-check top-check-final unit-sizes part-channels scan-shift xcheck
 LP_CHECKS := lp-drop-in lp-model-cases lp-access-counts lp-access-count-cases lp-enable-paths lp-sram-clocks-cases
@@ -77,9 +78,45 @@ signoff-lp: lp-sources
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	$(call signoff_level,sgc_partition_$(LP)); \
+	$(MAKE) lp-power-copies || failed="$$failed lp-power-copies"; \
 	$(call signoff_level,feltre_sgc_$(LP)); \
 	$(LP_MAKE) handoff || failed="$$failed handoff/$(LP)"; \
 	$(MAKE) lp-sram-clocks || failed="$$failed lp-sram-clocks"; \
 	if [ -n "$$failed" ]; then echo "signoff-lp: failed:$$failed"; exit 1; fi; \
 	echo "signoff-lp: every own check and the hand-off passed, and no sign-off run failed;" \
 	  "each level's verdict is its SIGNOFF line above"
+
+# POWER OF EACH PLACED COPY
+# The partition's figure is taken on u_part0, the busiest copy of the workload, and the top counts it four
+# times. Each other copy's own figure comes from sign-off's power check on that copy's instance, each in
+# an output folder of its own, from a design description that differs from the revision's only in the
+# bench's instance. The partition's sign-off report of the same build is the first line of the table.
+LP_COPIES := u_part1 u_part2 u_part3
+LP_COPY_DIR := $(LP_DIR)/power_copies
+
+.PHONY: lp-power-copies
+lp-power-copies: lp-sources $(LP_DIR)/power/workload/accesses.tsv
+	@mkdir -p $(LP_COPY_DIR)
+	for copy in $(LP_COPIES); do \
+	  $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["instance"] = "dut." + sys.argv[2]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' designs/sgc_partition_$(LP).json $$copy \
+	    $(LP_COPY_DIR)/sgc_partition_$(LP)_$$copy.json; \
+	  $(SIGNOFF_WRAP) signoff run signoff/sgc_partition_$(LP)_copy.toml -D copy=$$copy --only power -j $(SIGNOFF_JOBS) \
+	    --out $(LP_COPY_DIR)/$$copy > $(LP_COPY_DIR)/$$copy.log 2>&1 || true; \
+	done
+	$(PYTHON) scripts/power_copies.py --copy u_part0=$(BUILD)/signoff/sgc_partition_$(LP)/report.json \
+	  $(foreach copy,$(LP_COPIES),--copy $(copy)=$(LP_COPY_DIR)/$(copy)/report.json) --lookups $(WORKLOAD_DIR)/lookups.tsv --table $(LP_COPY_DIR)/copies.tsv
+
+# The table must give a copy's energy per lookup, and fail on a report without the energy, on a missing
+# report and on a copy without lookups.
+LP_COPY_CASES := tests/cases/power_copies
+.PHONY: lp-power-copies-cases
+lp-power-copies-cases:
+	@mkdir -p $(LP_COPY_DIR)/cases
+	$(PYTHON) scripts/power_copies.py --copy u_part0=$(LP_COPY_CASES)/copy.json --lookups $(LP_COPY_CASES)/lookups.tsv \
+	  --table $(LP_COPY_DIR)/cases/good.tsv | grep -qF "u_part0: 12.810 mW (SRAMs 12.400), 100 lookups, 128.1 pJ a lookup"
+	@echo "good: 128.1 pJ a lookup, as it must"
+	$(foreach case,u_part0=$(LP_COPY_CASES)/no_energy.json u_part0=$(LP_COPY_CASES)/missing.json \
+	  u_part2=$(LP_COPY_CASES)/copy.json,if $(PYTHON) scripts/power_copies.py --copy $(case) \
+	  --lookups $(LP_COPY_CASES)/lookups.tsv --table $(LP_COPY_DIR)/cases/bad.tsv; then \
+	  echo "$(case): passed, but must fail"; exit 1; fi; echo "$(case): failed as it must";)

@@ -56,7 +56,7 @@ $(LP_ENABLE).txt: $(foreach run,$(LP_ENABLE_RUNS),$(LP_ENABLE)/$(run).tsv) scrip
 # SRAM CLOCKS
 # Each SRAM clock pin in each placed copy: its gate and the tree buffer that clocks the gate, from the
 # partition's netlist, the partition's latency and lead, and the flat insertion at both corners from the
-# hand-off's clock report.
+# hand-off's clock report. The table joins the hand-off, whose list of files is written again.
 LP_SRAM_CLOCK_HANDOFF := $(HANDOFF)/clock_handoff.tsv
 lp_sram_clocks = $(PYTHON) scripts/sram_clock_gates.py --netlist $(1) --lef $(LEF_FILES) --srams $(call lp_quoted,$(2)) \
   --sram-master $(SRAM_MASTER) --sram-clock-pin $(SRAM_CLOCK_PIN) --gate-master $(SRAM_CLOCK_GATE) \
@@ -68,6 +68,8 @@ lp-sram-clocks: scripts/sram_clock_gates.py
 	rm -f $(LP_REPORTS)/sram_clock_gates.tsv $(LP_REPORTS)/sram_clock_gates.txt
 	$(call lp_sram_clocks,$(PART_DIR)/6_final.v,$(LP_SRAMS),$(PART_REPORTS)/6_final.sram_clocks.txt,\
 	  $(LP_SRAM_CLOCK_HANDOFF),$(FLAT_PARTITIONS),$(LP_REPORTS)/sram_clock_gates)
+	cp $(LP_REPORTS)/sram_clock_gates.tsv $(LP_REPORTS)/sram_clock_gates.txt $(HANDOFF)/
+	cd $(HANDOFF) && ls -l --time-style=+ | awk 'NR > 1 && $$NF != "contents.txt" { print $$5, $$NF }' > contents.txt
 
 # The check must pass a partition whose SRAMs are each behind a gate on the tree, and fail one whose
 # level 1 SRAM is clocked through a buffer, as in release 1.1.

@@ -10,7 +10,8 @@
 # alone in a clean clone of its own. SIGNOFF_WRAP goes in front of every sign-off run, for example a lock
 # that keeps the runs of two clones from overlapping. Every step runs even when an earlier one fails, and
 # a target fails at the end if any did. A level whose verdict is SIGNOFF OPEN does not fail a target:
-# only its SIGNOFF line tells it from a pass. signoff-1.0 signs off the 1.0 configurations.
+# only its SIGNOFF line tells it from a pass. signoff-1.0 signs off the 1.0 configurations, and signoff-lp
+# (flow/lp.mk) the low-power revision of release 1.5, which make signoff runs first.
 SIGNOFF_JOBS := 8
 SIGNOFF_CASES := floorplan-cases hold-share-cases unit-sizes-cases reset-proof handoff-cases annotation-cases
 SIGNOFF_OWN_CHECKS := part-check top-check scan-shift xcheck unit-sizes part-channels scan-cases xcheck-cases \
@@ -34,10 +35,11 @@ signoff_level = $(SIGNOFF_WRAP) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS)
 
 signoff:
 	failed=""; \
+	$(MAKE) signoff-lp || failed="$$failed lp"; \
 	$(MAKE) signoff-derivative || failed="$$failed derivative"; \
 	$(MAKE) signoff-grades || failed="$$failed grades"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: release 1.4: every own check and the hand-off passed, and no sign-off run failed;" \
+	echo "signoff: releases 1.2 to 1.5: every own check and the hand-off passed, and no sign-off run failed;" \
 	  "a SIGNOFF OPEN verdict also exits 0, so each level's verdict is its SIGNOFF line above"
 
 # TWO-RULE DERIVATIVE
