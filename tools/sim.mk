@@ -91,11 +91,12 @@ XCHECK_FILES_synth_partition = $(XCHECK_PART_NETLIST) $(XCHECK_PART_BENCH)
 XCHECK_FILES_synth_top = $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST) $(XCHECK_TOP_BENCH)
 XCHECK_OUT := $(SIM_OUT)/xcheck
 
-# File list of a run: cell models, the SRAM model, the design and the bench. $(call xcheck_list,RUN)
+# File list of a run: cell models, the SRAM model, the design and the bench. Cells that the RTL instantiates
+# at another threshold voltage than the kit models get renamed models too. $(call xcheck_list,RUN)
 define xcheck_list
 	@mkdir -p $(XCHECK_OUT)/$(1)
 	@for file in $(XCHECK_FILES_$(1)); do [ -f $$file ] || { echo "xcheck $(1): $$file is missing"; exit 1; }; done
-	$(PYTHON) scripts/cell_models.py $(filter %.v,$(XCHECK_FILES_$(1))) $(addprefix --kit-model ,$(KIT_MODELS)) \
+	$(PYTHON) scripts/cell_models.py $(filter %.v %.sv,$(XCHECK_FILES_$(1))) $(addprefix --kit-model ,$(KIT_MODELS)) \
 	  --out $(XCHECK_OUT)/$(1) --list $(XCHECK_OUT)/$(1)/files.f
 	printf '%s\n' $(abspath $(SRAM_MODEL) $(XCHECK_FILES_$(1))) >> $(XCHECK_OUT)/$(1)/files.f
 endef
