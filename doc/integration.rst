@@ -588,8 +588,8 @@ the rules-per-leaf code):
      - Part
      - Leaves to load
    * - 0
-     - four rules per leaf: ``feltre_sgc`` of releases 1.0 and 1.1 and the
-       1.25 GHz grade
+     - four rules per leaf: ``feltre_sgc`` of releases 1.0 and 1.1, the
+       1.25 GHz grade and the low-power revision of release 1.5
      - four-rule leaves, both halves
    * - 1
      - two rules per leaf: the derivative of release 1.4
@@ -634,6 +634,77 @@ derivative's, with the spare list marking the taken gate
 The derivative's hand-off of release 1.3 (``build/r2/handoff``) is kept as the
 start of the change, and is not for building parts.
 
+Low-power revision
+------------------
+
+Release 1.5 is a low-power revision of the 1.125 GHz part, ``sgc_partition_lp``
+and ``feltre_sgc_lp``, and a drop-in for release 1.1: the same die, pins,
+pin order and layers, partition outline, places and orientations, monitor
+keep-out and channels (``make lp-drop-in`` against 1.1's partition abstract
+and top DEF), the same function and port behaviour of *Feltre-SGC interface*,
+the latency of 37 cycles, the ring, the resets, the scan chains and the
+tester's rule for ``scan_en``, and the top's port budgets of the table in
+Clocks. Its status read gives rules-per-leaf code 0, as 1.1 does. Its figures
+come from its own hand-off (``build/lp/handoff``) of the release run of 1.5,
+which holds the same kinds of file as 1.1's and the SRAM clock table.
+
+What differs inside: each SRAM's clock passes a clock gate of its own,
+enabled by that SRAM's read or write, and each trie level loads the key bits
+still to walk only for a lookup that reads it (*Feltre-SGC plan*, section
+Low-power revision).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.5
+   * - partition power on the workload, TT, ``u_part0`` (*estimate*)
+     - 62.9 mW
+     - 42.4 mW
+   * - block power on the workload, TT, every copy counted at ``u_part0``
+       (*estimate*, a bound)
+     - 256.3 mW
+     - see the release notes, section Release 1.5
+   * - partition clock latency, SS (partition's flow)
+     - 200.2 ps
+     - 227.6 ps
+   * - mean clock arrival at the port registers, SS / FF
+     - 299.2 / 199.3 ps
+     - 318.3 / 215.8 ps
+   * - clock insertion and skew, SS
+     - 310.2 / 42.0 ps
+     - 335.1 / 54.9 ps
+   * - clock insertion and skew, FF
+     - 213.3 / 36.8 ps
+     - 227.3 / 38.8 ps
+   * - worst partition budget slack, ``func`` setup / hold
+     - +39.8 / +5.2 ps
+     - +26.2 / +14.0 ps
+
+The chip's tree should balance its request and response registers to the
+revision's own insertion, which its Liberty views carry; its port registers
+lie 19 ps later at SS than 1.1's.
+
+For the chip's power and IR analysis:
+
+- The partition's figure is measured on ``u_part0``, which takes 60% of the
+  workload's lookups and the most accesses on every SRAM. With the SRAM clocks
+  gated, the copies no longer draw alike, and the block's figure, which counts
+  each copy at ``u_part0``'s figure, is a bound. The other copies' own figures,
+  from sign-off's power check on each copy's instance, are in the release
+  notes. A workload that spreads its lookups evenly draws less than the bound.
+- Power now follows the lookup rate and the walk depth: each level's SRAM
+  draws its clock power only in the cycles in which it is read or written.
+  An idle block draws the allowance, leakage and the ungated clock tree.
+- The SRAM figures rest on the typical-only SRAM model, with each SRAM's
+  3 mW allowance added whatever it does; the chip's analysis should use the
+  SRAM's own figures where it has them, and the revision's activity (the
+  accesses per SRAM of the workload are in ``build/lp/power/workload``).
+- A scan test reads and writes the SRAMs with shifted state, as in 1.1, so
+  their contents must be written again after it.
+
 Estimates
 ---------
 
@@ -649,11 +720,14 @@ These hand-off figures rest on the SRAM's typical-only model, timed with a
 Hand-off
 --------
 
-``make handoff`` builds the hand-off of both grades and of the two-rule
-derivative from a clean checkout, release 1.1's into ``build/handoff``, the
-1.25 GHz grade's into ``build/1250/handoff``, the derivative's of release 1.3
-into ``build/r2/handoff`` and the derivative's of release 1.4 into
-``build/r2/rule_count/handoff``. The derivative's folders also hold the spare
+``make handoff`` builds the hand-off of both grades, the two-rule derivative
+and the low-power revision from a clean checkout, release 1.1's into
+``build/handoff``, the 1.25 GHz grade's into ``build/1250/handoff``, the
+derivative's of release 1.3 into ``build/r2/handoff``, the derivative's of
+release 1.4 into ``build/r2/rule_count/handoff`` and the revision's of release
+1.5 into ``build/lp/handoff``, with its table of the gate in front of every
+SRAM clock pin and that pin's insertion in each placed copy at SS and FF
+(``sram_clock_gates.tsv``). The derivative's folders also hold the spare
 lists of both levels, and that of 1.4 the list of changed layers. Each
 holds:
 

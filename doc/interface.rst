@@ -470,6 +470,11 @@ use.
      - 2
      - 1
      - in use
+   * - ``feltre_sgc`` (1.125 GHz), low-power revision ``feltre_sgc_lp``
+     - 1.5
+     - 4
+     - 0
+     - in use
 
 No part with three rules per leaf has been built. Codes 3 to 15 are reserved,
 and software treats a reserved code as a part that it does not know and loads

@@ -1883,6 +1883,56 @@ cells). The deeper gated branches lengthen the partition's clock latency by
 slack falls from +79.9 to +50.6 ps and the hold cells rise from 848 to 1,175
 (2.06 to 2.84% of cell area).
 
+Measured
+~~~~~~~~
+
+From the release run of 1.5 (*Runs*, Release 1.5).
+
+.. list-table:: Partition 0 on the workload at TT, mW (sign-off's power check)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Share
+     - 1.1
+     - SRAM gate
+     - and walk-key registers
+   * - SRAMs, Liberty
+     - 28.96
+     - 9.29
+     - 9.27
+   * - SRAM allowance
+     - 27.00
+     - 27.00
+     - 27.00
+   * - flip-flops
+     - 3.72
+     - 3.69
+     - 3.39
+   * - clock-tree buffers
+     - 2.49
+     - 2.26
+     - 2.08
+   * - clock gates, hold cells and other logic
+     - 0.73
+     - 0.78
+     - 0.71
+   * - partition
+     - 62.91
+     - 43.01
+     - 42.44
+
+The SRAM gate saved 19.9 mW, 0.2 mW more than its estimate of 19.4 (the
+SRAM clock buffers of 1.1 are gone with it); the walk-key registers 0.57 mW.
+Partition 0 now takes 63.5 pJ a lookup, against 94.2 pJ at 1.1.
+
+SRAM clocks. The tree step hung the nine gates 25.2 to 39.4 ps ahead of
+their registers' mean after the tree (targets 30 ps, measured through the
+gate), and routed they lead by 25.1 to 35.6 ps at SS. Each gate's enable
+path after the tree step has +176.0 ps of setup slack at SS or more (leaf
+half 0, from ``write_target``), and routed +216.7 ps at SS and +134.0 ps of
+hold at FF, with the gate clocked 78 to 88 ps before the registers that
+launch its enable at SS and 47 to 54 ps at FF (``make lp-enable-paths``).
+
 Layout
 ~~~~~~
 
