@@ -29,6 +29,21 @@ feltre_sgc_1250,setup_slack_ns,0.077641
 feltre_sgc_1250,synth_cells,6063
 feltre_sgc_1250,timed_endpoints,13481
 feltre_sgc_1250,wire_length_um,133382
+feltre_sgc_lp,bench_latency_cycles,37
+feltre_sgc_lp,bench_stall_cycles,0
+feltre_sgc_lp,cell_area_um2,1528.17
+feltre_sgc_lp,core_area_um2,16993
+feltre_sgc_lp,die_area_um2,152668
+feltre_sgc_lp,excepted_endpoints,735
+feltre_sgc_lp,exceptions,17
+feltre_sgc_lp,hold_slack_ns,0.010404
+feltre_sgc_lp,max_delays_ns,15.8888
+feltre_sgc_lp,period_ns,0.8888
+feltre_sgc_lp,power_mw,174.597
+feltre_sgc_lp,setup_slack_ns,0.100261
+feltre_sgc_lp,synth_cells,6076
+feltre_sgc_lp,timed_endpoints,13481
+feltre_sgc_lp,wire_length_um,128860
 feltre_sgc_r2,bench_latency_cycles,37
 feltre_sgc_r2,bench_stall_cycles,0
 feltre_sgc_r2,cell_area_um2,1553.97
@@ -102,6 +117,20 @@ sgc_partition_1250,setup_slack_ns,0.035224
 sgc_partition_1250,synth_cells,13958
 sgc_partition_1250,timed_endpoints,19614
 sgc_partition_1250,wire_length_um,180186
+sgc_partition_lp,bench_latency_cycles,37
+sgc_partition_lp,bench_stall_cycles,0
+sgc_partition_lp,cell_area_um2,2739.44
+sgc_partition_lp,core_area_um2,28982
+sgc_partition_lp,die_area_um2,29726.4
+sgc_partition_lp,excepted_endpoints,0
+sgc_partition_lp,exceptions,2
+sgc_partition_lp,hold_slack_ns,0.009658
+sgc_partition_lp,period_ns,0.8888
+sgc_partition_lp,power_mw,42.4432
+sgc_partition_lp,setup_slack_ns,0.052023
+sgc_partition_lp,synth_cells,13579
+sgc_partition_lp,timed_endpoints,19701
+sgc_partition_lp,wire_length_um,179287
 sgc_partition_r2,bench_latency_cycles,37
 sgc_partition_r2,bench_stall_cycles,0
 sgc_partition_r2,cell_area_um2,2650.69
