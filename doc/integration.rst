@@ -666,7 +666,7 @@ Low-power revision).
    * - block power on the workload, TT, every copy counted at ``u_part0``
        (*estimate*, a bound)
      - 256.3 mW
-     - see the release notes, section Release 1.5
+     - 174.6 mW; the copies' own figures add to 144.7 mW with the top's own
    * - partition clock latency, SS (partition's flow)
      - 200.2 ps
      - 227.6 ps

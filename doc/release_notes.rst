@@ -1,6 +1,160 @@
 Feltre-SGC release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 is a low-power revision of the 1.125 GHz part, ``sgc_partition_lp`` and ``feltre_sgc_lp``, and
+a drop-in for release 1.1: the same die, partition outline and places, pins, pin order and keep-out, the
+same function, ring and bench. Each SRAM's clock passes a clock gate of its own, enabled by that SRAM's
+read or write, and each trie level loads the key bits still to walk only for a lookup that reads it. The
+plan derives both from the power breakdown of 1.1 (*Feltre-SGC plan*, section Low-power revision), and the
+design review covers the change of clock structure before its RTL was written (*Feltre-SGC design
+review*, rows 33 to 46). Releases 1.0 to 1.4 build as before. Release 1.5 is built from commit a2558d4.
+
+.. figure:: figures/layout_lp.png
+   :width: 60%
+
+   Routed top level of the low-power revision, M2 to M7, from the release run of 1.5: 1.1's die and
+   partition places, 36 gated SRAMs.
+
+What is new
+~~~~~~~~~~~
+
+- The revision's RTL is 1.1's with two patches of its own in ``revision/lp``: the SRAM wrapper's clock
+  gate (an ``ICGx4`` SLVT cell that drives the SRAM's clock pin, enable ``ce_in``, test enable
+  ``scan_en``), and the walk-key registers. The locked bench, model and cases of 1.1 run on it unchanged.
+- The revision's own copy of the SRAM's simulation model is the macro model of both of its sign-off
+  configurations. It fails on a clock rise without an access, gives a word that fails every parity check
+  once read data has expired, and counts each SRAM's clock edges when asked. It fails on 1.1's RTL, and
+  the edges it counts on the workload equal the accesses counted from the bench's log, for all 36 SRAMs
+  (``make lp-model-cases lp-access-counts lp-access-count-cases``).
+- The partition's tree step is a script of the revision's own (``revision/lp/cts.tcl``), which hangs each
+  SRAM's gate on the register tree so that the SRAM pin leads its registers by about 30 ps with the gate
+  in the path. 1.0 to 1.4 keep their step.
+- Power breakdowns by share and by SRAM from sign-off's figures (``make power-breakdown``), the workload's
+  lookups and SRAM accesses (``make workload-accesses``), the slack of every SRAM gate's enable path
+  (``make lp-enable-paths``), the hand-off's table of the gate in front of every SRAM clock pin
+  (``make lp-sram-clocks``), and each placed copy's own power (``make lp-power-copies``).
+- ``make signoff-lp`` builds, checks, signs off and hands off the revision; ``make signoff`` and
+  ``make handoff`` include it. CI runs the revision's RTL set and its partition to global placement.
+- The README is short, as the specification asks; the release narratives are here.
+
+Power
+~~~~~
+
+Sign-off's power check on the workload run at TT, the partition on ``u_part0`` (60% of the workload's
+lookups and the most accesses on every SRAM), with each SRAM's 3 mW allowance (*estimates*: the SRAM
+figures rest on its typical-only model):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.5
+     - Goal
+   * - partition (``u_part0``)
+     - 62.9 mW, 94.2 pJ a lookup
+     - 42.4 mW, 63.5 pJ a lookup
+     - at most 48.0 mW
+   * - whole block, each copy counted at ``u_part0`` (a bound)
+     - 256.3 mW
+     - 174.6 mW
+     - at most 200.0 mW
+   * - ``u_part1``, ``u_part2``, ``u_part3``, each on its own instance
+     - as ``u_part0``
+     - 34.9, 31.9 and 30.6 mW (148.1, 251.1 and 400.4 pJ a lookup; 5,196, 2,802 and 1,688 lookups)
+     - none of their own
+
+The SRAM gate saved 19.9 mW of the partition (its SRAMs' Liberty power fell from 28.96 to 9.29 mW), and the walk-key registers
+0.57 mW more (flops 0.30, clock tree 0.18, logic 0.12, less 0.05 for their gates and hold cells). The plan
+gives the breakdown before and after.
+
+Verdicts
+~~~~~~~~
+
+The release run was two clean clones beside the locked folder, each with an empty build folder, whose
+sign-off runs were kept one at a time by a lock, at 12 jobs. ``make signoff-lp`` in a clean clone of
+a2558d4 took 10,087 s (168 minutes), part of it waiting on the lock, and ended on its line that every
+own check and the hand-off passed (its exit code was not written: the wrapper that records it was
+stopped during the hand-off, so that the ``--release`` runs could start beside it). It passed every own
+check (floorplan
+and scan, equivalence of the placed partition, the top's checks, unit sizes, channels, scan shift, the
+four-state reset check, the drop-in check against 1.1, the model copy's cases, the SRAM edge counts and
+their case, the enable paths, the SRAM clock cases) and wrote the hand-off with its SRAM clock table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Static IR drop
+     - Power (goal)
+   * - ``sgc_partition_lp``
+     - SIGNOFF PASS, 28 checks
+     - +52.0
+     - +9.7
+     - 0.34%
+     - 42.4 mW (48.0)
+   * - ``feltre_sgc_lp``
+     - SIGNOFF PASS, 29 checks
+     - +100.3
+     - +10.4
+     - 1.11%
+     - 174.6 mW, a bound (200.0)
+   * - flat
+     - met in both modes at SS and FF
+     - +72.3 (func), +685.4 (shift)
+     - +9.7 at FF in both modes
+     - 1.46% together
+     -
+
+``signoff run --release`` on the same build gave SIGNOFF PASS on ``sgc_partition_lp`` (29 checks) and
+SIGNOFF PASS on ``feltre_sgc_lp`` (30 checks), so both are signed off at the release bars.
+
+``make signoff-grades`` in the other clone, of commit 3bde6d4, took 10,548 s (176 minutes, part of it
+waiting on the lock) and exited 0: SIGNOFF PASS on ``sgc_partition_1250`` (27 checks), ``feltre_sgc_1250``
+(29) and ``sgc_partition_wildcard_ports`` (29), and SIGNOFF OPEN on ``feltre_sgc_wildcard_ports`` (29
+passed, open on its frozen tool row, tried again there with the same message), every figure equal to the
+release run of 1.3. 3bde6d4 holds release 1.4's sources and the revision's locked limits, so the grades are
+now signed off on a commit that holds 1.4's changes. It is not the release commit: the revision's
+commits after it change files that the grades' builds read (the Makefile's includes, a setting in the
+partition's make file, the sign-off, hand-off and CI make files, the four-state runs' file lists, and new
+case folders that the patched sources copy). From a2558d4, in a third clean clone and in the release
+clone, every DEF, database, netlist and extraction of both levels of 1.0, 1.1, the 1.25 GHz grade, the
+two-rule derivative and its changed top of 1.4 equals byte for byte that of the run that signed it off
+(the grades' run of 3bde6d4 for 1.1 and the grade, release 1.4's runs of c7270cf for 1.0, whose layouts
+the grades' run also rebuilt equal, and for the derivative), and the GDS files rebuilt are equal in
+content with only the header's date differing; 1.0's and 1.1's GDS were not rebuilt from a2558d4
+(``runs/reports/rebuild_release-1.5.txt``). ``make signoff-1.0`` and
+``make signoff-derivative`` were not run again; their verdicts are those of release 1.4's run of c7270cf,
+on these same layouts, under unchanged sign-off configurations.
+
+CI in a clean clone of a2558d4 with an empty HOME passed in 1,167 s, beside the release builds and two
+sign-off runs.
+
+Details are in *Release 1.5, low-power revision of the 1.125 GHz part* among the run records.
+
+Known to be open
+~~~~~~~~~~~~~~~~
+
+- The block's power is a bound: it counts ``u_part0``'s figure four times. The copies' own figures add to
+  144.7 mW with the top's own; the SRAM figures rest on the typical-only model with a fixed allowance.
+- ``make signoff-grades`` ran on 3bde6d4, not on the release commit, and ``make signoff-1.0`` and ``make
+  signoff-derivative`` were not run again; their layouts from a2558d4 equal those they were signed off on
+  (above). Their hand-offs and own checks were not rerun on a2558d4.
+- The top of 1.1 stays open on its frozen tool row.
+- The model copy holds read data for 1.5 periods of the run's ``+period_ns``; a run whose clock differs
+  from that setting moves the window, and a capture of expired data that no output uses passes (a node
+  register that takes ``valid_read`` in place of ``walk_read``).
+- The SRAM edge counts are checked on the workload run by the project's own target, in CI and in
+  ``make signoff-lp``, not inside sign-off; an enable high when no lookup needs the SRAM shows there
+  and in the power figure only.
+- The tree step's leads came out 25.1 to 35.6 ps routed, against a target of 30 ps.
+
 Release 1.4
 -----------
 

@@ -230,3 +230,13 @@ has not run.
      - 0
      - 0 on the sampled windows
      - 1,554.0 (changed top, 0 cells added)
+   * - :doc:`release-1.5`
+     - 3a7577d (development build), a2558d4 (release clone), 3bde6d4 (grades clone)
+     - low-power revision, both levels, flat; grades and 1.1 both levels
+     - GDS of the revision, every own check, whole sign-off of both levels and --release, each copy's power, hand-off; sign-off of the grades' four configurations
+     - revision: +52.0 (partition), +100.3 (top), +72.3 flat; grades as at 1.3
+     - 0
+     - revision: +9.7, +10.4, +9.7 flat (FF); grades as at 1.3
+     - 0
+     - 0 on the sampled windows
+     - 2,739.4 (partition), 1,528.2 (top)

@@ -34,10 +34,11 @@ release run was made in a clean clone of the release commit with an empty build 
   cell.
 - Release 1.4 (c7270cf), the rules-per-leaf code in the status read, made on the derivative by a
   metal-only change from one spare gate, with 1.3's derivative metal layers withdrawn: section
-  Release 1.4. Its release run gives the last column (1.3's partition with the changed top) and rebuilt
+  Release 1.4. Its release run gives the column of the rules-per-leaf code (1.3's partition with the changed top) and rebuilt
   the derivative of 1.3 byte for byte with the same sign-off figures.
-- Release 1.5, a low-power revision of the 1.125 GHz part (`sgc_partition_lp`, `feltre_sgc_lp`), is
-  planned (*Feltre-SGC plan*, section Low-power revision); its column is pending.
+- Release 1.5 (a2558d4), a low-power revision of the 1.125 GHz part (`sgc_partition_lp`, `feltre_sgc_lp`)
+  as a drop-in for 1.1, with each SRAM's clock gated by its own access: section Release 1.5. Its release
+  run gives the last column; the grades were signed off again at 3bde6d4, with figures equal to 1.3's.
 
 Slack is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, hold also at FF. SRAM
 paths, power and IR drop rest on a typical-only SRAM model and are estimates. The run records are in
@@ -45,33 +46,39 @@ paths, power and IR drop rest on a typical-only SRAM model and are estimates. Th
 
 | Target | Required | 1.125 GHz (release 1.1 layouts) | 1.25 GHz (release 1.2 grade) | Two-rule derivative (release 1.3) | Derivative, rules-per-leaf code (release 1.4) | 1.5 (low power) | Where |
 |---|---|---|---|---|---|---|---|
-| Core clock | 0.8888 ns (1.0, 1.1), 0.8 ns (grade) | 0.8888 ns | 0.8 ns | 0.8888 ns | 0.8888 ns | pending | `signoff/*.limits.toml` |
-| Latency | at most 37 cycles, the same in every partition | 37 in every partition | 37 in every partition | 37 in every partition | 37 in every partition | pending | bench run workload, sign-off of both levels |
-| Throughput | one lookup a cycle, less one per write | 0 stall cycles | 0 stall cycles | 0 stall cycles | 0 stall cycles | pending | bench run workload, sign-off of both levels |
-| Setup, SS, flat | no negative slack | +43.9 ps (func), +669.6 ps (shift), TNS 0 | +29.7 ps (func), +561.0 ps (shift), TNS 0 | +68.1 ps (func), +669.8 ps (shift), TNS 0 | +68.1 ps (func), +669.8 ps (shift), TNS 0; ring clock +2,220.6 ps (+2,380.0 at 1.3) | pending | `make eco-flat-timing`, `make GRADE=1250 flat-timing`, `make GRADE=r2 flat-timing` |
-| Hold, SS and FF, flat | no negative slack | +34.3 / +9.7 ps (func), +34.3 / +9.7 ps (shift) | +27.6 / +9.8 ps (func), +27.6 / +9.8 ps (shift) | +35.4 / +9.3 ps (func), +35.4 / +9.3 ps (shift) | +35.4 / +9.3 ps (func), +35.4 / +9.3 ps (shift) | pending | as above |
-| Setup and hold, each level | no negative slack at SS, TT and FF | partition +38.1 / +9.7 ps, top +97.9 / +11.4 ps | partition +35.2 / +10.8 ps, top +77.6 / +10.3 ps | partition +57.4 / +8.6 ps, top +138.9 / +12.7 ps | partition of 1.3, changed top +138.9 / +12.7 ps | pending | sign-off of each level |
-| Port budgets | every partition port in each placed copy | met, worst +39.8 ps setup and +5.2 ps hold (func), +270.9 ps and +5.2 ps (shift) | met, worst +29.1 ps setup and +13.4 ps hold (func), +182.9 ps and +13.4 ps (shift) | met, worst +17.3 ps setup and +7.3 ps hold (func), +353.8 ps and +7.3 ps (shift) | met, worst +17.3 ps setup and +7.3 ps hold (func) | pending | `make handoff` |
-| Request input, response output, ring ports | 400 ps, 445 ps, 2.0 ns | constrained as required | constrained as required | constrained as required | constrained as required | pending | `constraints/feltre_sgc*.func.sdc`, sign-off of the top |
-| Clock insertion, flat | at most 595 ps | 310.2 ps at SS, 213.3 ps at FF | 317.5 ps at SS, 217.5 ps at FF | 327.2 ps at SS, 219.8 ps at FF | 327.2 ps at SS, 219.8 ps at FF | pending | `make eco-clock-report`, `make GRADE=1250 clock-report`, `make GRADE=r2 clock-report`, `make handoff` |
-| Clock skew, flat | at most 100 ps over every flop and SRAM clock pin | 42.0 ps at SS, 36.8 ps at FF over 19,484 sinks | 49.9 ps at SS, 40.4 ps at FF over 19,484 sinks | 46.3 ps at SS, 34.7 ps at FF over 19,044 sinks, spare registers included | 46.3 ps at SS, 34.7 ps at FF over 19,044 sinks | pending | as above |
-| Hold buffers | under 10% of cell area | 2.66% in the partition, 4.60% of the top's own, every delay cell counted (2.25% by name at 1.2) | 2.99% in the partition, 4.60% of the top's own, every delay cell counted (2.42% by name at 1.2) | 2.85% in the partition, 5.65% of the top's own, every delay cell counted | as 1.3, 5.65% of the top's own | pending | final stage of each level |
-| Partition utilization | 53% | 53.1% at global placement | 53.1% at global placement in 1.1's outline | 53.0% at global placement with spares in its own outline | the partition of 1.3 | pending | `make part-check`, `make GRADE=r2 part-check` |
-| Channels between partitions | at most 12 um | 11.868 um | 11.868 um | 11.976 um | 11.976 um | pending | `make top-check-final` |
-| SLVT share | at most 32% of cells | 2.11% in the partition, 4.1% at the top | 3.34% in the partition, 4.46% at the top | 2.0% in the partition, 4.26% at the top | as 1.3, 4.26% at the top | pending | final stage of each level |
-| Layers | partitions M1-M6, top M1-M7, M8-M9 power | as required | as required | as required | as required; the change uses M1 to M4, V4 and above unchanged | pending | `make part-check top-check-final`, sign-off routing |
-| Static IR drop | at most 3% per rail, shared between the levels | partition 0.48%, top 1.09%, 1.57% together | partition 0.49%, top 1.53%, 2.02% together | partition 0.23%, top 1.05%, 1.29% together | partition 0.23%, top 1.05%, 1.29% together | pending | sign-off of each level |
-| Power, workload at TT (*estimate*) | reported; for 1.5 at most 48.0 mW per partition and 200.0 mW for the block, mode func | partition 62.9 mW, whole block 256.3 mW | partition 66.7 mW, whole block 272.1 mW | partition 56.5 mW, whole block 230.9 mW | whole block 230.9 mW | pending | sign-off of each level |
-| Outline | about 1.3:1, frozen at RTL freeze | 445.616 x 342.6 um (1.30:1), partition 191.808 x 154.98 um | the same, held by `make grade-drop-in` | 424.88 x 328.68 um (1.29:1), partition 181.44 x 147.96 um, held by `make GRADE=r2 top-check-final` (no die goal in its limits yet) | 424.88 x 328.68 um, held by its die area goal (139,650 um2) | pending | sign-off goal `die_area_um2`, `make top-check-final` |
-| Monitor keep-out | about 30 x 30 um, no cells, no signal routing | 30.024 x 30.24 um at a third of the die height, empty | the same | 30.024 x 30.24 um at a third of the die height, empty | as 1.3, empty | pending | `make top-check-final` |
-| Scan | full scan, shift at 100 MHz | 8 chains per partition, 9 at the top, every chain shifts | the same | the same, spare registers in the chains | the chains of 1.3, every chain shifts | pending | `make scan-shift` |
-| Size | about 102,000 cells and 36 SRAMs placed, first estimate | 15,764 per partition and 8,461 at the top, 71,517 and 36 SRAMs | 16,581 per partition and 8,601 at the top, 74,925 and 36 SRAMs | 15,288 per partition and 8,777 at the top, 69,929 and 32 SRAMs | as 1.3, 0 cells added, one spare taken | pending | final stage of each level |
-| ECO of 1.1 (own targets) | cells moved 0, removed 0, added at most 100 per partition, clock tree unchanged | 0 moved, 0 removed, 17 added, 4 resized, 43 nets rerouted, clock tree unchanged | not an ECO: a full build | not an ECO: a new base layer with spares (184 in the partition, 96 at the top) | metal-only: 0 added, removed, resized, moved, 5 nets rerouted, V1 M2 V2 M3 V3 M4 changed | pending | sign-off frozen check of the partition |
+| Core clock | 0.8888 ns (1.0, 1.1), 0.8 ns (grade) | 0.8888 ns | 0.8 ns | 0.8888 ns | 0.8888 ns | 0.8888 ns | `signoff/*.limits.toml` |
+| Latency | at most 37 cycles, the same in every partition | 37 in every partition | 37 in every partition | 37 in every partition | 37 in every partition | 37 in every partition | bench run workload, sign-off of both levels |
+| Throughput | one lookup a cycle, less one per write | 0 stall cycles | 0 stall cycles | 0 stall cycles | 0 stall cycles | 0 stall cycles | bench run workload, sign-off of both levels |
+| Setup, SS, flat | no negative slack | +43.9 ps (func), +669.6 ps (shift), TNS 0 | +29.7 ps (func), +561.0 ps (shift), TNS 0 | +68.1 ps (func), +669.8 ps (shift), TNS 0 | +68.1 ps (func), +669.8 ps (shift), TNS 0; ring clock +2,220.6 ps (+2,380.0 at 1.3) | +72.3 ps (func), +685.4 ps (shift), TNS 0 | `make eco-flat-timing`, `make GRADE=1250 flat-timing`, `make GRADE=r2 flat-timing` |
+| Hold, SS and FF, flat | no negative slack | +34.3 / +9.7 ps (func), +34.3 / +9.7 ps (shift) | +27.6 / +9.8 ps (func), +27.6 / +9.8 ps (shift) | +35.4 / +9.3 ps (func), +35.4 / +9.3 ps (shift) | +35.4 / +9.3 ps (func), +35.4 / +9.3 ps (shift) | +35.2 / +9.7 ps (func), +35.2 / +9.7 ps (shift) | as above |
+| Setup and hold, each level | no negative slack at SS, TT and FF | partition +38.1 / +9.7 ps, top +97.9 / +11.4 ps | partition +35.2 / +10.8 ps, top +77.6 / +10.3 ps | partition +57.4 / +8.6 ps, top +138.9 / +12.7 ps | partition of 1.3, changed top +138.9 / +12.7 ps | partition +52.0 / +9.7 ps, top +100.3 / +10.4 ps | sign-off of each level |
+| Port budgets | every partition port in each placed copy | met, worst +39.8 ps setup and +5.2 ps hold (func), +270.9 ps and +5.2 ps (shift) | met, worst +29.1 ps setup and +13.4 ps hold (func), +182.9 ps and +13.4 ps (shift) | met, worst +17.3 ps setup and +7.3 ps hold (func), +353.8 ps and +7.3 ps (shift) | met, worst +17.3 ps setup and +7.3 ps hold (func) | met, worst +26.2 ps setup and +14.0 ps hold (func), +271.6 ps and +14.0 ps (shift) | `make handoff` |
+| Request input, response output, ring ports | 400 ps, 445 ps, 2.0 ns | constrained as required | constrained as required | constrained as required | constrained as required | constrained as required | `constraints/feltre_sgc*.func.sdc`, sign-off of the top |
+| Clock insertion, flat | at most 595 ps | 310.2 ps at SS, 213.3 ps at FF | 317.5 ps at SS, 217.5 ps at FF | 327.2 ps at SS, 219.8 ps at FF | 327.2 ps at SS, 219.8 ps at FF | 335.1 ps at SS, 227.3 ps at FF | `make eco-clock-report`, `make GRADE=1250 clock-report`, `make GRADE=r2 clock-report`, `make handoff` |
+| Clock skew, flat | at most 100 ps over every flop and SRAM clock pin | 42.0 ps at SS, 36.8 ps at FF over 19,484 sinks | 49.9 ps at SS, 40.4 ps at FF over 19,484 sinks | 46.3 ps at SS, 34.7 ps at FF over 19,044 sinks, spare registers included | 46.3 ps at SS, 34.7 ps at FF over 19,044 sinks | 54.9 ps at SS, 38.8 ps at FF over 19,484 sinks, the 36 SRAM pins behind their gates | as above |
+| Hold buffers | under 10% of cell area | 2.66% in the partition, 4.60% of the top's own, every delay cell counted (2.25% by name at 1.2) | 2.99% in the partition, 4.60% of the top's own, every delay cell counted (2.42% by name at 1.2) | 2.85% in the partition, 5.65% of the top's own, every delay cell counted | as 1.3, 5.65% of the top's own | 2.84% in the partition, 5.02% of the top's own | final stage of each level |
+| Partition utilization | 53% | 53.1% at global placement | 53.1% at global placement in 1.1's outline | 53.0% at global placement with spares in its own outline | the partition of 1.3 | 53.1% at global placement in 1.1's outline | `make part-check`, `make GRADE=r2 part-check` |
+| Channels between partitions | at most 12 um | 11.868 um | 11.868 um | 11.976 um | 11.976 um | 11.868 um | `make top-check-final` |
+| SLVT share | at most 32% of cells | 2.11% in the partition, 4.1% at the top | 3.34% in the partition, 4.46% at the top | 2.0% in the partition, 4.26% at the top | as 1.3, 4.26% at the top | 1.79% in the partition, 4.24% at the top | final stage of each level |
+| Layers | partitions M1-M6, top M1-M7, M8-M9 power | as required | as required | as required | as required; the change uses M1 to M4, V4 and above unchanged | as required | `make part-check top-check-final`, sign-off routing |
+| Static IR drop | at most 3% per rail, shared between the levels | partition 0.48%, top 1.09%, 1.57% together | partition 0.49%, top 1.53%, 2.02% together | partition 0.23%, top 1.05%, 1.29% together | partition 0.23%, top 1.05%, 1.29% together | partition 0.34%, top 1.11%, 1.46% together | sign-off of each level |
+| Power, workload at TT (*estimate*) | reported; for 1.5 at most 48.0 mW per partition and 200.0 mW for the block, mode func | partition 62.9 mW, whole block 256.3 mW | partition 66.7 mW, whole block 272.1 mW | partition 56.5 mW, whole block 230.9 mW | whole block 230.9 mW | partition 42.4 mW (63.5 pJ a lookup), whole block 174.6 mW with every copy at partition 0's figure, a bound; goals met | sign-off of each level |
+| Outline | about 1.3:1, frozen at RTL freeze | 445.616 x 342.6 um (1.30:1), partition 191.808 x 154.98 um | the same, held by `make grade-drop-in` | 424.88 x 328.68 um (1.29:1), partition 181.44 x 147.96 um, held by `make GRADE=r2 top-check-final` (no die goal in its limits yet) | 424.88 x 328.68 um, held by its die area goal (139,650 um2) | the same as 1.1, held by `make lp-drop-in` | sign-off goal `die_area_um2`, `make top-check-final` |
+| Monitor keep-out | about 30 x 30 um, no cells, no signal routing | 30.024 x 30.24 um at a third of the die height, empty | the same | 30.024 x 30.24 um at a third of the die height, empty | as 1.3, empty | the same as 1.1 | `make top-check-final` |
+| Scan | full scan, shift at 100 MHz | 8 chains per partition, 9 at the top, every chain shifts | the same | the same, spare registers in the chains | the chains of 1.3, every chain shifts | 8 chains per partition, 9 at the top, every chain shifts | `make scan-shift` |
+| Size | about 102,000 cells and 36 SRAMs placed, first estimate | 15,764 per partition and 8,461 at the top, 71,517 and 36 SRAMs | 16,581 per partition and 8,601 at the top, 74,925 and 36 SRAMs | 15,288 per partition and 8,777 at the top, 69,929 and 32 SRAMs | as 1.3, 0 cells added, one spare taken | 15,901 per partition and 8,581 at the top, 72,185 and 36 SRAMs | final stage of each level |
+| ECO of 1.1 (own targets) | cells moved 0, removed 0, added at most 100 per partition, clock tree unchanged | 0 moved, 0 removed, 17 added, 4 resized, 43 nets rerouted, clock tree unchanged | not an ECO: a full build | not an ECO: a new base layer with spares (184 in the partition, 96 at the top) | metal-only: 0 added, removed, resized, moved, 5 nets rerouted, V1 M2 V2 M3 V3 M4 changed | not an ECO | sign-off frozen check of the partition |
 
 ## Closed and open
 
 Closed:
 
+- Release 1.5, the low-power revision of the 1.125 GHz part: its plan with the power breakdown of 1.1 and
+  the budget from the workload's exact SRAM accesses, its design review before the RTL (rows 33 to 46),
+  the SRAM clock gates and the walk-key registers with their measured savings (19.89 and 0.57 mW of the
+  partition), the revision's tree step, the SRAM model copy that fails on a clock edge without an access
+  (seen to fail on 1.1's RTL) with its access-count check, the drop-in check against 1.1, every own check,
+  the hand-off with the SRAM clock table, and sign-off of both levels with the power goals met (SIGNOFF PASS on `sgc_partition_lp` and `feltre_sgc_lp`, and at the release bars with `--release`; verdicts in the release notes, section Release 1.5).
 - Release 1.4: the rules-per-leaf code in the interface with its table of parts and releases, the RTL,
   bench, model and case patches, a bench written from the interface that fails on the 1.3 RTL, the
   metal-only change from one spare gate with its start checked against the 1.3 release run, its frozen
@@ -94,7 +101,8 @@ Closed:
   100% line and branch coverage and every mutant bar, for 1.0 with eleven runs and for 1.1 and the
   1.25 GHz grade with the patched sources and twelve.
 - The 1.25 GHz grade: both levels signed off (SIGNOFF PASS on `sgc_partition_1250` and
-  `feltre_sgc_1250`, and at the release bars with `--release`), flat timing met in both modes at SS and FF, every own check passed,
+  `feltre_sgc_1250`, and at the release bars with `--release` at 1.2; SIGNOFF PASS again by `make
+  signoff-grades` at 3bde6d4 for release 1.5, with the same figures), flat timing met in both modes at SS and FF, every own check passed,
   the drop-in check against 1.1 passed, and its hand-off written with every partition budget met.
 - Release 1.1's ECO, proved equal to the patched RTL by the equivalence tool and by sign-off's equiv
   check (*Release 1.1, wildcard ports* among the run records), and its partition signed off.
@@ -107,6 +115,22 @@ Closed:
 
 Open, and known limits of what was checked:
 
+- Release 1.5's block power (174.6 mW) is a bound that counts partition 0's activity four times; the
+  copies' own figures, each from sign-off's power check on its instance, add to 144.7 mW with the top's
+  own. Power and IR drop rest on the typical-only SRAM model with a fixed 3 mW allowance for each SRAM.
+- `make signoff-grades` ran on 3bde6d4 (1.4's sources and the revision's locked limits), not on the
+  release commit a2558d4, and `make signoff-1.0` and `make signoff-derivative` were not run again. The
+  revision's commits change files that their builds read (make files, the four-state runs' file lists,
+  new case folders that the patched sources copy). From a2558d4 every DEF, database, netlist and
+  extraction of those releases equals byte for byte the one they were signed off on, and the GDS files
+  compared equal in content (`runs/reports/rebuild_release-1.5.txt`; 1.0's and 1.1's GDS were not rebuilt
+  from a2558d4). Their hand-offs and own checks were not rerun on a2558d4.
+- The revision's SRAM model copy holds read data for 1.5 periods of the run's `+period_ns`, so a run at
+  another clock moves the window, and a capture of expired data that no output uses passes. The SRAM
+  edge counts are checked by the project's own target on the workload run, not inside sign-off.
+- `hold-share-cases` could fail only on its last bad case until release 1.5 (found by reading the make
+  file; fixed and seen to fail on a middle case).
+- CI took 1,167 s beside the release builds and two sign-off runs, near its 20-minute limit.
 - The top's frozen check in `feltre_sgc_wildcard_ports` stays open as a fault of the tool
   (`signoff/pending`). Its start is now the 1.0 top database, which sign-off's OpenROAD can't read
   ("incompatible database schema revision 0.139 > 0.129"). A DEF that the router writes from that
@@ -169,33 +193,28 @@ Test command, as CI runs it (`.ci/run` installs what it needs and calls it):
 
     make ci
 
-CI runs both grades and the derivative in one parallel make of five jobs at three threads each. For
-the 1.125 GHz grade it runs the model tests of 1.0 and of 1.1's patched copy; sign-off's lock, design,
-bench and mutants on `sgc_partition`, `feltre_sgc` (with coverage) and `sgc_partition_wildcard_ports`,
-and the lock alone on `feltre_sgc_wildcard_ports`; the 1.0 partition flow through global placement with
-its equivalence proof; `--early` on the placed partition and top; the floorplan and scan checks of both
-levels, the four-state reset check, the scan shift simulation and the cases of the own checks. The
-1.25 GHz grade shares 1.1's RTL, so `sgc_partition_1250` and `feltre_sgc_1250` get the lock alone. For
-the grade CI places the partition through global placement, checks its floorplan and scan chains,
-proves it equal to its RTL and runs `--early` on it, then builds the partition's views, places the top,
-checks it and runs `--early` on the top's placed DEF. The top is judged placed rather than synthesized
-because its shift constraints name the scan flops, which exist only after the scan swap. The drop-in
-check's cases run as well. For the derivative, whose RTL set is its own, CI runs the model tests of its
-patched copy, sign-off's lock, design, bench, coverage and mutants on `sgc_partition_r2` and the lock on
-`feltre_sgc_r2`, its partition through global placement with its floorplan and scan check, equivalence
-proof and `--early`, and its placed top with its check and `--early`, and the SRAM row, spare list and
-annotation cases. `sgc_partition_wildcard_ports` gets coverage too, so every distinct RTL set has it.
-For release 1.4 CI runs the model tests of its patched copy, sign-off's lock, design, bench, coverage
-and mutants on `feltre_sgc_r2_rule_count`, the bench on the 1.3 RTL, which must fail
-(`make rule-count-bench-1.3`), and the GDS layer comparison's cases. The metal-only change itself
-needs the routed top of 1.3, which CI does not build, so it runs in `make signoff-derivative` and not
-in CI. A clean clone of c7270cf with an empty HOME and `env -i` with PATH=/usr/local/bin:/usr/bin:/bin
-alone passed in 849 s, beside the release runs (*Release 1.4, rules-per-leaf code on the derivative*
-among the run records).
+CI runs one parallel make of five jobs at three threads each (`flow/ci.mk` says what each job runs):
+the model tests of every patched copy; sign-off's lock on every configuration, and its design, bench,
+coverage and mutants once on each distinct RTL set (1.0's top, 1.1's partition, the derivative's
+partition, 1.4's changed top, and the revision's partition of 1.5 with its SRAM model copy); the
+partitions of 1.0, the 1.25 GHz grade, the derivative and the revision through global placement with
+their floorplan and scan checks, equivalence proofs and `--early`; the placed tops of 1.0, the grade and
+the derivative with their checks and `--early`; the four-state reset check, the scan shift simulation and
+the cases of every own check; the bench of 1.4 on the 1.3 RTL, which must fail; the revision's model
+copy cases and SRAM edge counts. The metal-only change of 1.4 needs the routed top of 1.3 and runs in
+`make signoff-derivative`, not in CI. A clean clone of a2558d4 with an empty HOME and `env -i` with
+PATH=/usr/local/bin:/usr/bin:/bin alone passed in 1,167 s, beside the release runs of 1.5
+(`runs/reports/ci_release-1.5.txt`).
 
 Main targets:
 
-- `make signoff` runs `make signoff-derivative` and then `make signoff-grades`; each can also run alone
+- `make signoff-lp` builds the low-power revision of release 1.5 under `build/lp`, runs its own checks
+  (those of the grade, the drop-in check against 1.1, the SRAM model copy's cases, the SRAM edge counts,
+  the enable paths), signs off its partition, takes each other copy's power (`make lp-power-copies`),
+  signs off its top and writes its hand-off with the SRAM clock table (`make lp-sram-clocks`).
+  `make GRADE=lp TARGET` runs any stage or check of it; `make power-breakdown workload-accesses` sort
+  sign-off's power by share and count the workload's SRAM accesses.
+- `make signoff` runs `make signoff-lp`, `make signoff-derivative` and then `make signoff-grades`; each can also run alone
   in a clean clone. `signoff-derivative` builds the derivative, runs its own checks, signs off its
   partition and then its top, makes the metal-only change of 1.4, runs its own checks and signs it off,
   and writes the hand-off of both tops. `signoff-grades` rebuilds the 1.0 layouts and the
@@ -221,7 +240,8 @@ Main targets:
 - `make eco-flat-timing eco-clock-report` times both levels of 1.1 flat and writes the clock report.
 - `make handoff` writes the hand-off of 1.1 to `build/handoff/`, of the 1.25 GHz grade to
   `build/1250/handoff/`, of the derivative of 1.3 to `build/r2/handoff/` (the start of the change, whose
-  metal layers are withdrawn) and of the derivative of 1.4 to `build/r2/rule_count/handoff/`
+  metal layers are withdrawn), of the derivative of 1.4 to `build/r2/rule_count/handoff/` and of the
+  low-power revision of 1.5 to `build/lp/handoff/`
   (`make handoff-grades` the first two alone, `make GRADE=r2 handoff` the 1.3 derivative's alone), and fails on a missed partition budget or a stand-alone constraint file that
   does not give the flow's slacks.
 - `make scan-shift xcheck reset-proof` run the scan shift simulation, the four-state reset check and the
