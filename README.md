@@ -137,8 +137,8 @@ Open, and known limits of what was checked:
   database equals the final DEF byte for byte, which the check refuses ("frozen.start is the final
   layout itself"), and a netlist start can't show placement. `make eco-top-unchanged` stands in, so the
   top of 1.1 is not signed off at the release bars. The check was tried again for release 1.3 on the
-  release build of 1.2 and for release 1.4 on the release build of 1.3 (`--only frozen`), and stopped
-  with the same message.
+  release build of 1.2 and for release 1.4 on the release build of 1.3 (`--only frozen`), and for release 1.5 in the
+  whole sign-off run of `make signoff-grades`, and stopped with the same message.
 - Parts built from the derivative's metal layers of 1.3 would read code 0 and be taken for four-rule
   parts; those layers are withdrawn, and nothing on the ring tells such a part apart.
 - The change of 1.4 took a spare gate. Taking a spare register (QN alone, the reset term into D) or a
