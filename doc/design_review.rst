@@ -6,7 +6,9 @@ the requirements alone, by working concrete cases through it and recomputing
 its budgets. Each finding came with a failing case, and the plan was fixed as
 stated below (source: Design review of the architecture plan). Cases 11 and
 12 came up later, in the write handshake across a reset of one clock domain,
-and were fixed in the specification the same way.
+and were fixed in the specification the same way; cases 47 and 48 came up in
+the parts in use, at the top's clock-domain crossings, and were fixed in the
+RTL of every part's top (release 1.6).
 
 A serious case gives a wrong response or loses or corrupts a write at the
 ports. A moderate case is a budget or floorplan that would fail sign-off.
@@ -110,7 +112,8 @@ ports. A moderate case is a budget or floorplan that would fail sign-off.
        request high and took it as a new one.
      - serious
      - After a core reset the core side ignores the request until it has
-       sampled it low, and reports "in reset" to the ring side until then.
+       sampled it low, and reports "in reset" to the ring side until then;
+       the report is a four-phase handshake with the ring side (case 47).
      - bench run write_drop, passed at both levels
    * - 12
      - After a ring reset, the acknowledge of an old write completed the next
@@ -547,6 +550,35 @@ written.
      - Worded as the step works: the gate is the pin's driver, its clock pin
        leaves the net, and it keeps dont_touch; 357 ps at SS against 227 ps.
      - tree step log
+   * - 47
+     - A short core reset met a write whose frame was still arriving. The
+       core ended its report about ten core cycles after the reset, before
+       the ring side had seen it, took the write, which the ring side then
+       counted as dropped as well: performed and reported dropped. The ring
+       side, with its request cleared, took the next write, which the first
+       write's acknowledge completed, so it was lost with no drop recorded.
+       The same cause as case 11, with the request low at the reset. Found
+       in every part in use.
+     - serious
+     - The core's report is a four-phase handshake: it ends only once the
+       ring side has acknowledged it with its request low, a new report
+       waits until that acknowledge has fallen, and the core takes no write
+       until then. While the ring side sees the core in reset it holds its
+       request low and drops a write whose fifth word arrives. The window is
+       given in edges (*Feltre-SGC interface*, section Core reset).
+     - bench runs of the repair, failing on the RTL without it, and every
+       earlier run
+   * - 48
+     - A core reset cleared each parity counter's Gray register in one edge,
+       changing several bits at once; with the bits arriving up to a core
+       period apart, the ring side could decode any count for a ring cycle.
+     - serious
+     - The Gray register keeps its value until the ring side has
+       acknowledged the core's reset report, and is then set to the cleared
+       count one bit an edge while the ring side sees the core in reset and
+       refuses reads; every other change is one Gray step.
+     - the bench's check that no edge changes more than one bit of a Gray
+       register, failing on the RTL without the repair
 
 The review found no fault in the write slot at each target (the gate passes
 exactly edge 3k + 4 of level k and edge 28 of the addressed leaf half, and

@@ -357,7 +357,7 @@ Words 1 to 4 carry data bits 31:0, 63:32, 95:64 and 127:96.
    * - 10
      - default action of the partition
      - ignored
-     - bits 3:0
+     - bits 3:0, the rest ignored
    * - 12
      - range table entry
      - bits 3:0
@@ -365,7 +365,7 @@ Words 1 to 4 carry data bits 31:0, 63:32, 95:64 and 127:96.
    * - 13
      - default partition
      - ignored
-     - bits 1:0
+     - bits 1:0, the rest ignored
    * - 11, 14, 15
      - none (the write takes a slot, is acknowledged and changes nothing)
      -
@@ -405,7 +405,8 @@ An accepted read leaves with its data words replaced by the status mirror:
      - core in reset, as seen from the ring side
    * - 1
      - 2
-     - write busy, as seen from the ring side
+     - write busy as seen from the ring side: a write header sampled at the
+       same ring edge would be refused busy, unless the core is seen in reset
    * - 1
      - 7:3
      - zero
@@ -426,6 +427,10 @@ An accepted read leaves with its data words replaced by the status mirror:
 The sticky drop bit is cleared as word 1 of an accepted read leaves, unless a new
 drop is recorded in the same ring cycle. The counters are those of the core,
 seen through synchronizers, so a count can lag the core by a few ring cycles.
+Around a core reset, a read taken before the ring side sees the core in reset
+returns the counts from before the reset, and a read taken once it no longer
+does returns the counts made since the reset; no other value is returned
+(see Core reset).
 
 The rules-per-leaf code is a constant of the part. Like the rest of the mirror,
 it is written into word 1 of every accepted read, and a read that is not taken
@@ -450,12 +455,12 @@ use.
      - Bits 11:8
      - Use
    * - ``feltre_sgc`` (1.125 GHz)
-     - 1.0, 1.1
+     - 1.0, 1.1, 1.6
      - 4
      - 0
      - in use
    * - ``feltre_sgc`` 1.25 GHz grade
-     - 1.2
+     - 1.2, 1.6
      - 4
      - 0
      - in use
@@ -465,16 +470,22 @@ use.
      - 0, which reads as four rules
      - withdrawn: its metal layers must not be used to build parts
    * - two-rule derivative ``feltre_sgc_r2`` with the metal-only change
-       ``rule_count``
-     - 1.4
+       ``rule_count``; from 1.6 built with the code in its RTL
+     - 1.4, 1.6
      - 2
      - 1
      - in use
    * - ``feltre_sgc`` (1.125 GHz), low-power revision ``feltre_sgc_lp``
-     - 1.5
+     - 1.5, 1.6
      - 4
      - 0
      - in use
+
+Parts built from release 1.6 on carry the write handshake and the clearing of
+the parity error counters that Core reset describes. Parts of earlier releases
+can, after a short core reset, report a write as dropped that they perform,
+then lose the next write with no drop recorded, and show a wrong count for a
+ring cycle.
 
 No part with three rules per leaf has been built. Codes 3 to 15 are reserved,
 and software treats a reserved code as a part that it does not know and loads
@@ -483,7 +494,8 @@ no leaves into it.
 A taken write that arrives whole is handed to the core and performed. A frame
 is cut short by a cycle with ``ring_in_valid`` low or by a new start before its
 fifth word. The words already received are forwarded and the rest of the frame
-is lost, so no whole frame leaves, and a cut write is not performed. Words that
+is lost, so no whole frame leaves, and a cut write is not performed, leaves no
+write in flight and is never reported as dropped. Words that
 arrive outside a frame (before the first start after a ring reset, after a cut,
 or after a frame's fifth word) are dropped and not forwarded.
 
@@ -559,13 +571,50 @@ spine, three edges later than the top.
 - After the reset, every lookup returns action 0 with ``rsp_rule`` equal to
   ``{0, 0, 0, 0}`` until tables are written again, since the root nodes are
   empty.
-- A write not yet acknowledged is dropped, and the ring side records the drop
-  in its sticky bit. A dropped write to a node table of levels 1 to 7 or to
-  the leaf store may or may not have reached its table before the reset. The
-  outcome is free, and software writes it again.
-- A dropped write is never carried out after the reset. The core ignores the
-  ring side's write request until it has seen that request low, and it keeps
-  reporting itself in reset to the ring side until then.
+- The core reports itself in reset to the ring side from edge ``e + 3``, or,
+  while the ring side still acknowledges an earlier report that has ended,
+  from the core edge after that acknowledge is seen low. Let ``r`` be the
+  first ring edge after the core edge at which the report begins. The ring
+  side sees the core in reset from ring edge ``r + 2`` (``r + 3`` where its
+  first sample of the report resolves late): a frame whose header is sampled
+  then is refused in reset (status 3), and word 1, bit 1, of a read reads 1.
+- At the first ring edge, from ``r + 2`` on, at which its write request is
+  low, the ring side acknowledges the report. Let ``a`` be the first core edge
+  after that ring edge, and ``L`` the top's last edge in reset (``e + 10``, or
+  ``f + 2`` for a pin pulse longer than eight cycles). From the later of
+  ``a + 2`` and ``L + 1``, the core sets the parity error counters' Gray
+  registers to the cleared counts, one bit an edge, in eight edges, and ends
+  its report at the edge after them (``k + 8``, with ``k`` that later edge),
+  unless a count moved meanwhile, when it takes eight edges more. Let ``s`` be
+  the first ring edge after the report ends. The ring side sees the core in
+  reset up to ring edge ``s + 1`` (``s + 2`` where its sample resolves late),
+  and then lowers its acknowledge. Since ``r + 2`` comes after ``e + 14``,
+  ``k`` is ``a + 2`` for any pulse of up to eight cycles, and the report ends
+  less than ten nanoseconds after the acknowledge: the ring side sees the core
+  in reset at four ring edges, ``r + 2`` to ``r + 5``, at five when its
+  request was high at ``r + 2``, and at one more where a sample resolves
+  late.
+- A write not acknowledged by the core by ring edge ``r + 2`` is dropped, and
+  so is a taken write whose fifth word arrives from ring edge ``r + 2`` up to
+  ``s + 1``. The ring side records each drop in its sticky bit. A dropped
+  write to a node table of levels 1 to 7 or to the leaf store may or may not
+  have reached its table before the reset. The outcome is free, and software
+  writes it again.
+- A dropped write is never carried out after the reset. The core takes no
+  write from edge ``e + 3`` until it has seen the ring side's acknowledge fall
+  after its report has ended, and the ring side raises no write request while
+  it sees the core in reset, so that every request the core takes after the
+  reset was made after the ring side stopped seeing the core in reset. A taken
+  write whose fifth word arrives from ring edge ``s + 2`` on is performed.
+  A taken write whose frame is still arriving when a core reset begins is
+  therefore either performed or dropped and recorded in the sticky bit, never
+  both, and a write taken after the reset is performed.
+- The parity error counters count from 0 again from edge ``e + 3``. Each
+  counter's Gray register, which crosses to the ring side, changes at most
+  one bit at any edge and keeps its value from before the reset until the
+  core has seen the ring side's acknowledge, so that it changes to the
+  cleared count only while the ring side sees the core in reset and refuses
+  reads.
 
 The first request offered when ``req_ready`` rises again is accepted at that
 edge and looked up normally.
@@ -715,11 +764,16 @@ Crossings
      - ``clk``
      - ``ring_clk``
      - two-flop synchronizer, reset to busy
-   * - core in reset
+   * - core in reset (the core's reset report)
      - ``clk``
      - ``ring_clk``
      - two-flop synchronizer, reset to not in reset
+   * - acknowledge of the core's reset report
+     - ``ring_clk``
+     - ``clk``
+     - two-flop synchronizer, not reset by the core reset
    * - parity error counters
      - ``clk``
      - ``ring_clk``
-     - Gray-coded counters, each bit through a two-flop synchronizer
+     - Gray-coded counters whose registers change at most one bit at any edge,
+       each bit through a two-flop synchronizer
