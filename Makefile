@@ -20,6 +20,10 @@ $(shell mkdir -p $(BUILD))
 GRADE :=
 GRADE_BUILD := $(BUILD)$(if $(GRADE),/$(GRADE))
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+# GRADE=wildcard_ports builds the top of release 1.1 under build/wildcard_ports, around the ECO partition of
+# release 1.1 (flow/eco.mk), with the constraints of 1.0.
+ECO_GRADE := wildcard_ports
+SDC_SUFFIX := $(if $(filter $(ECO_GRADE),$(GRADE)),,$(GRADE_SUFFIX))
 $(shell mkdir -p $(GRADE_BUILD))
 
 # A tool's run with its output in a log, whose end is shown when it fails: $(call run_logged,COMMAND,LOG)
@@ -77,6 +81,7 @@ include flow/derivative.mk
 include flow/lp.mk
 include flow/rule_count.mk
 include flow/rule_count_bench.mk
+include $(wildcard flow/repair_bench.mk)
 include flow/spares.mk
 include flow/power.mk
 include flow/lp_model.mk

@@ -1,24 +1,24 @@
 {
   "top": "feltre_sgc",
   "files": [
-    "build/r2/src/rtl/sgc_sync.sv",
-    "build/r2/src/rtl/sgc_clock_gate.sv",
-    "build/r2/src/rtl/sgc_sram_256x128.sv",
-    "build/r2/src/rtl/sgc_popcount.sv",
-    "build/r2/src/rtl/sgc_trie_root.sv",
-    "build/r2/src/rtl/sgc_trie_level.sv",
-    "build/r2/src/rtl/sgc_leaf_store.sv",
-    "build/r2/src/rtl/sgc_rule_match.sv",
-    "build/r2/src/rtl/sgc_partition.sv",
-    "build/r2/src/rtl/sgc_ingress.sv",
-    "build/r2/src/rtl/sgc_dispatch.sv",
-    "build/r2/src/rtl/sgc_spine.sv",
-    "build/r2/src/rtl/sgc_merge.sv",
-    "build/r2/src/rtl/sgc_ring_node.sv",
-    "build/r2/src/rtl/sgc_write_cdc.sv",
-    "build/r2/src/rtl/sgc_write_ctrl.sv",
-    "build/r2/src/rtl/sgc_core_reset.sv",
-    "build/r2/src/rtl/feltre_sgc.sv"
+    "build/r2/rule_count/src/rtl/sgc_sync.sv",
+    "build/r2/rule_count/src/rtl/sgc_clock_gate.sv",
+    "build/r2/rule_count/src/rtl/sgc_sram_256x128.sv",
+    "build/r2/rule_count/src/rtl/sgc_popcount.sv",
+    "build/r2/rule_count/src/rtl/sgc_trie_root.sv",
+    "build/r2/rule_count/src/rtl/sgc_trie_level.sv",
+    "build/r2/rule_count/src/rtl/sgc_leaf_store.sv",
+    "build/r2/rule_count/src/rtl/sgc_rule_match.sv",
+    "build/r2/rule_count/src/rtl/sgc_partition.sv",
+    "build/r2/rule_count/src/rtl/sgc_ingress.sv",
+    "build/r2/rule_count/src/rtl/sgc_dispatch.sv",
+    "build/r2/rule_count/src/rtl/sgc_spine.sv",
+    "build/r2/rule_count/src/rtl/sgc_merge.sv",
+    "build/r2/rule_count/src/rtl/sgc_ring_node.sv",
+    "build/r2/rule_count/src/rtl/sgc_write_cdc.sv",
+    "build/r2/rule_count/src/rtl/sgc_write_ctrl.sv",
+    "build/r2/rule_count/src/rtl/sgc_core_reset.sv",
+    "build/r2/rule_count/src/rtl/feltre_sgc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -48,22 +48,23 @@
   "bench": {
     "top": "feltre_sgc_tb",
     "files": [
-      "build/r2/src/tb/feltre_sgc_tb.sv"
+      "build/r2/rule_count/src/tb/feltre_sgc_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/r2/src/tests/cases/base.hex",
-      "build/r2/src/tests/cases/workload.hex",
-      "build/r2/src/tests/cases/write_order.hex",
-      "build/r2/src/tests/cases/edges.hex",
-      "build/r2/src/tests/cases/parity.hex",
-      "build/r2/src/tests/cases/back_to_back.hex",
-      "build/r2/src/tests/cases/core_reset.hex",
-      "build/r2/src/tests/cases/ring_frames.hex",
-      "build/r2/src/tests/cases/ring_reset.hex",
-      "build/r2/src/tests/cases/counts.hex",
-      "build/r2/src/tests/cases/wildcard_ports.hex",
-      "build/r2/src/tests/cases/leaf_half1.hex"
+      "build/r2/rule_count/src/tests/cases/base.hex",
+      "build/r2/rule_count/src/tests/cases/workload.hex",
+      "build/r2/rule_count/src/tests/cases/write_order.hex",
+      "build/r2/rule_count/src/tests/cases/edges.hex",
+      "build/r2/rule_count/src/tests/cases/parity.hex",
+      "build/r2/rule_count/src/tests/cases/back_to_back.hex",
+      "build/r2/rule_count/src/tests/cases/core_reset.hex",
+      "build/r2/rule_count/src/tests/cases/ring_frames.hex",
+      "build/r2/rule_count/src/tests/cases/ring_reset.hex",
+      "build/r2/rule_count/src/tests/cases/rule_code.hex",
+      "build/r2/rule_count/src/tests/cases/counts.hex",
+      "build/r2/rule_count/src/tests/cases/wildcard_ports.hex",
+      "build/r2/rule_count/src/tests/cases/leaf_half1.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -82,7 +83,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/r2/src/model/sgc_model.py",
+  "model": "build/r2/rule_count/src/model/sgc_model.py",
   "macros": [
     "fakeram_256x128",
     "sgc_partition"

@@ -423,9 +423,18 @@ The core acknowledges only after the token has passed edge 31, so an
 acknowledged write is done. Two rules of the handshake keep writes exact
 across a reset of one side:
 
-- After a core reset, the core side ignores the ring side's request until it
-  has sampled it low, and reports "in reset" to the ring side until then. A
-  write reported as dropped is therefore never carried out later.
+- After a core reset, the core side reports "in reset" to the ring side by a
+  four-phase handshake of its own: the report ends only once the ring side has
+  acknowledged it with its request low, a new report waits until that
+  acknowledge has fallen, and the core takes no write until then. While the
+  ring side sees the core in reset it holds its request low and counts as
+  dropped a request still high and a write whose fifth word arrives. A write
+  reported as dropped is therefore never carried out later, and a write that
+  the core takes is never reported as dropped by a reset before it.
+- Each parity counter's Gray register changes one bit an edge. After a core
+  reset it keeps its value until the ring side has acknowledged the report,
+  and is then set to the cleared count bit by bit, from bit 7 down, while
+  the ring side sees the core in reset and refuses reads.
 - A core busy level crosses into the ring domain through a synchronizer that
   resets to busy. Write frames are refused while it is high. After a ring
   reset the acknowledge of an old write therefore cannot complete a new one.

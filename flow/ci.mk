@@ -10,7 +10,7 @@ CI_GRADE_BUILD := $(BUILD)/1250
   ci-release-early-partition ci-release-early-top ci-sim ci-cases ci-standalone-cases ci-grade-top \
   ci-grade-early-partition ci-grade-early-top ci-bench-derivative ci-derivative-flow ci-derivative-top \
   ci-derivative-early-partition ci-derivative-early-top ci-bench-rule-count ci-bench-lp ci-lp-flow \
-  ci-lp-early-partition ci-lp-model
+  ci-lp-early-partition ci-lp-model ci-repair-bench
 
 # No Python writes byte code into the sources during the run. It would change the stamp of the ECO's
 # patched copy, which the grade's makes would then make again under the running jobs.
@@ -20,6 +20,7 @@ ci:
 
 # Longest chains first
 ci-jobs: ci-grade-early-top ci-derivative-early-top ci-cases ci-bench-top ci-bench-lp ci-bench-rule-count ci-bench-eco \
+  ci-repair-bench \
   ci-bench-derivative ci-bench-partition ci-release-early-top ci-grade-early-partition ci-derivative-early-partition \
   ci-release-early-partition ci-lp-early-partition ci-lp-model ci-release-flow ci-lock ci-model ci-standalone-cases
 
@@ -31,18 +32,19 @@ ci-model: eco-sources derivative-sources rule-count-sources
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(RULE_COUNT_SRC)/model $(RULE_COUNT_SRC)/tests/cases
 
 # RTL SETS
-# Design, bench, coverage and mutants once for each RTL set: that of 1.0, the ECO's patched copy of it,
-# which the 1.25 GHz grade builds too, the derivative's, the derivative's with the rules-per-leaf code of
-# release 1.4, and the low-power revision's (below). The 1.0 partition's set is in the 1.0 top's, whose run gives its coverage. The
-# other configurations get the lock alone. The change of release 1.4 needs the routed top of 1.3, which
-# CI does not build: its bench runs here, on the RTL, and the 1.3 RTL must fail it.
+# Design, bench, coverage and mutants once for each RTL set in use: the ECO's patched copy of 1.0 with the
+# repair, whose top the 1.25 GHz grade and the low-power revision share (the top of 1.1, and its partition),
+# the derivative's partition, the derivative's top with the rules-per-leaf code and the repair, and the
+# low-power revision's partition (below); the 1.0 partition gets design, bench and mutants. The other
+# configurations get the lock alone. The bench of release 1.4 must fail on the 1.3 RTL, and the repair's
+# new bench runs must fail on the RTL without it.
 ci-bench-partition: eco-sources
 	signoff run signoff/sgc_partition.toml --only lock,design,bench,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/sgc_partition
 
 ci-bench-top: eco-sources
-	signoff run signoff/feltre_sgc.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
-	  --out $(CI_OUT)/feltre_sgc
+	signoff run signoff/feltre_sgc_$(ECO).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
+	  --out $(CI_OUT)/feltre_sgc_$(ECO)
 
 ci-bench-eco: eco-sources
 	signoff run signoff/sgc_partition_$(ECO).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
@@ -53,14 +55,15 @@ ci-bench-derivative: derivative-sources
 	  --out $(CI_OUT)/sgc_partition_$(DERIVATIVE)
 
 ci-bench-rule-count: rule-count-sources
-	signoff run signoff/feltre_sgc_$(DERIVATIVE)_$(RULE_COUNT).toml --only lock,design,bench,coverage,mutants \
-	  -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_$(DERIVATIVE)_$(RULE_COUNT)
+	signoff run signoff/feltre_sgc_$(DERIVATIVE).toml --only lock,design,bench,coverage,mutants \
+	  -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_$(DERIVATIVE)
 	$(MAKE) rule-count-bench-1.3
+
+ci-repair-bench: eco-sources rule-count-sources
+	$(MAKE) repair-bench-sim repair-bench-unrepaired
 
 ci-lock: eco-sources derivative-sources lp-sources
 	signoff run signoff/feltre_sgc_$(LP).toml --only lock -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_$(LP).lock
-	signoff run signoff/feltre_sgc_$(DERIVATIVE).toml --only lock -j $(CI_THREADS) \
-	  --out $(CI_OUT)/feltre_sgc_$(DERIVATIVE).lock
 	signoff run signoff/feltre_sgc_$(ECO).toml --only lock -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_$(ECO).lock
 	signoff run signoff/sgc_partition_1250.toml --only lock -j $(CI_THREADS) --out $(CI_OUT)/sgc_partition_1250.lock
 	signoff run signoff/feltre_sgc_1250.toml --only lock -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_1250.lock

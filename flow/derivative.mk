@@ -10,6 +10,11 @@ DERIVATIVE_STAMPS := $(DERIVATIVE_DIR)/stamps
 DERIVATIVE_PATCHES := $(sort $(wildcard derivative/$(DERIVATIVE)/*.patch))
 DERIVATIVE_MAKE := $(MAKE) GRADE=$(DERIVATIVE)
 
+# The sources of release 1.4 with the rules-per-leaf code, from which the top is built (flow/rule_count.mk).
+RULE_COUNT := rule_count
+RULE_COUNT_DIR := $(BUILD)/$(DERIVATIVE)/$(RULE_COUNT)
+RULE_COUNT_SRC := $(RULE_COUNT_DIR)/src
+
 .PHONY: derivative-sources
 
 derivative-sources: $(DERIVATIVE_SRC)/patched
@@ -34,8 +39,11 @@ $(DERIVATIVE_SRC)/patched: $(DERIVATIVE_STAMPS)/sources
 
 ifeq ($(GRADE),$(DERIVATIVE))
 
-$(PART_STAMPS)/synth $(TOP_STAMPS)/synth: $(DERIVATIVE_SRC)/patched
-SIM_RTL := $(DERIVATIVE_SRC)/rtl
+# The top is built from the sources with the rules-per-leaf code (flow/rule_count.mk) and the repair, whose
+# partition files equal the derivative's.
+$(PART_STAMPS)/synth: $(DERIVATIVE_SRC)/patched
+$(TOP_STAMPS)/synth: $(RULE_COUNT_SRC)/patched
+SIM_RTL := $(RULE_COUNT_SRC)/rtl
 
 # FLOORPLAN
 # One leaf SRAM, beside the rule match at the east end of the row. The outline is wider than the row, so

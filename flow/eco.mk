@@ -9,20 +9,26 @@ ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_COPIED := rtl tb model tests/cases
 
+# The repair of the core reset against the write handshake and of the parity counters' clearing, in the
+# top of every part in use, with its bench changes: applied after the ECO's patches, so that every part
+# whose sources copy these takes it.
+REPAIR := reset_crossing
+REPAIR_PATCHES := $(sort $(filter-out %_r2.patch,$(wildcard repair/$(REPAIR)/*.patch)))
+
 .PHONY: eco-sources
 
 eco-sources: $(ECO_SRC)/patched
 
 $(ECO_STAMPS)/sources: FORCE
 	@mkdir -p $(ECO_STAMPS)
-	@$(STAMP) $@ $(ECO_PATCHES) $(ECO_COPIED)
+	@$(STAMP) $@ $(ECO_PATCHES) $(REPAIR_PATCHES) $(ECO_COPIED)
 
 $(ECO_SRC)/patched: $(ECO_STAMPS)/sources
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
 	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $(patch);)
+	$(foreach patch,$(ECO_PATCHES) $(REPAIR_PATCHES),patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $(patch);)
 	$(PYTHON) $(ECO_SRC)/tests/cases/make_cases.py --out $(ECO_SRC)/tests/cases > $(ECO_DIR)/cases.log
 	touch $@
 
@@ -32,6 +38,7 @@ ECO_PART_DIR := $(ECO_DIR)/$(PART)
 ECO_PART_LOGS := $(ECO_PART_DIR)/logs
 ECO_PART_REPORTS := $(ECO_PART_DIR)/reports
 ECO_PART_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(PART_RTL))
+ECO_VIEWS := $(ECO_PART_DIR)/views
 
 .PHONY: eco-synth eco-part eco-part-gds eco-part-views eco-part-image eco-equiv
 
@@ -40,6 +47,10 @@ eco-part: $(ECO_PART_DIR)/6_final.odb
 eco-part-gds: $(ECO_PART_DIR)/6_final.gds
 eco-part-views: $(ECO_PART_DIR)/views/$(PART).lef
 eco-part-image: $(ECO_PART_REPORTS)/layout.png
+
+# In the top's own build (GRADE=wildcard_ports) the ECO partition is an input, built by make without GRADE:
+# its rules, which read 1.0's partition, are left out there.
+ifneq ($(GRADE),$(ECO))
 
 $(ECO_STAMPS)/synth: $(ECO_SRC)/patched FORCE
 	$(call part_stamp,$(ECO_PART_RTL) $(PART_SDC) $(SYNTH_SCRIPT) $(LEF_FILES) $(LIBS_SS),$(SYNTH_SETTINGS))
@@ -135,7 +146,6 @@ $(ECO_PART_REPORTS)/layout.png: $(ECO_PART_DIR)/6_final.gds flow/scripts/layout_
 	$(call run_logged,$(PYTHON) flow/scripts/layout_image.py $< $@ --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  --show 30 40 50 60 235,$(ECO_PART_LOGS)/layout_image.log)
 
-ECO_VIEWS := $(ECO_PART_DIR)/views
 ECO_VIEWS_ENV = DESIGN=$(PART) SDC_FILE=$(ECO_VIEWS)/$(PART).views.sdc IN_DB=$(ECO_PART_DIR)/6_final.odb \
   SPEF_FILE=$(ECO_PART_DIR)/6_final.spef CLOCK_TREE_BUILT=1
 
@@ -172,83 +182,27 @@ $(ECO_DIR)/equiv.passed: $(ECO_STAMPS)/equiv
 
 eco-equiv: $(ECO_DIR)/equiv.passed
 
-# TOP WITH THE ECO PARTITION
-# The top's layout is that of 1.0. Its database of 1.1 is the routed 1.0 database with the ECO
-# partition's abstract and timing views read in. Its GDS takes the ECO partition's GDS at each placed
-# copy, and the flat timing, the clock report and the hand-off read the ECO partition's netlist and
-# extraction.
-ECO_TOP_DIR := $(ECO_DIR)/$(TOP)
-ECO_TOP_REPORTS := $(ECO_TOP_DIR)/reports
-ECO_FLAT_DIR := $(ECO_DIR)/flat
-ECO_TOP_LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(ECO_VIEWS)/$(PART).lef
-ECO_TOP_LIB_FILES := $(call cell_libs,$(SETUP_CORNER)) $(ECO_VIEWS)/$(PART)_$(SETUP_CORNER).lib
-ECO_TOP_LIB_FILES_FF := $(call cell_libs,$(HOLD_CORNER)) $(ECO_VIEWS)/$(PART)_$(HOLD_CORNER).lib
+endif
+
+# TOP OF RELEASE 1.1
+# A run of its own, from the patched RTL with the repair, in the floorplan of 1.0 around the ECO partition:
+# `make GRADE=wildcard_ports TARGET` runs any stage or check of the top under build/wildcard_ports (its
+# partition targets are not used). Up to release 1.5 the top of 1.1 was the routed 1.0 top with the ECO
+# partition's views read in (eco/wildcard_ports/top_eco.tcl, run by make at a2558d4); the repair needs a
+# new top, and that script is no longer part of the build.
+ECO_MAKE := $(MAKE) GRADE=$(ECO)
+ECO_TOP_DIR := $(BUILD)/$(ECO)/$(TOP)
+ECO_FLAT_DIR := $(BUILD)/$(ECO)/flat
+
+ifeq ($(GRADE),$(ECO))
+$(TOP_STAMPS)/synth: $(ECO_SRC)/patched
+SIM_RTL := $(ECO_SRC)/rtl
+endif
 
 .PHONY: eco-top eco-top-gds eco-top-image eco-flat-timing eco-clock-report
 
-eco-top: $(ECO_TOP_DIR)/6_final.odb
-eco-top-gds: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.def
-eco-top-image: $(ECO_TOP_REPORTS)/layout.png
-eco-flat-timing: $(foreach run,$(FLAT_RUNS),$(ECO_FLAT_DIR)/$(run).summary.txt)
-eco-clock-report: $(ECO_FLAT_DIR)/clock_report.txt
+eco-top-gds eco-top-image eco-flat-timing eco-clock-report: eco-part-gds eco-part-views
+	$(ECO_MAKE) $(patsubst eco-%,%,$@)
 
-$(ECO_TOP_DIR)/%: THREADS := 4
-
-$(ECO_STAMPS)/top: $(TOP_DIR)/6_final.odb $(ECO_VIEWS)/$(PART).lef FORCE
-	@$(STAMP) $@ $(TOP_DIR)/6_final.odb $(ECO_VIEWS)/$(PART).lef $(ECO_VIEWS)/$(PART)_$(SETUP_CORNER).lib \
-	  $(ECO_VIEWS)/$(PART)_$(HOLD_CORNER).lib $(TOP_SDC) $(TOP_COMMON) flow/top/settings.tcl flow/top/reports.tcl \
-	  eco/$(ECO)/top_eco.tcl --text "$(TOOL_VERSIONS)" --text "$(ECO_TOP_LIB_FILES) $(ECO_TOP_LIB_FILES_FF)" \
-	  $(addprefix --setting ,DONT_USE_CELLS SETUP_CORNER HOLD_CORNER)
-
-$(ECO_TOP_DIR)/6_final.odb: $(ECO_STAMPS)/top
-	@mkdir -p $(ECO_TOP_DIR)/logs $(ECO_TOP_REPORTS) $(ECO_TOP_DIR)/scratch
-	$(call run_logged,DESIGN=$(TOP) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=constraints/$(TOP).shift.sdc \
-	  CORNERS="$(SETUP_CORNER) $(HOLD_CORNER)" LIB_FILES_$(SETUP_CORNER)="$(ECO_TOP_LIB_FILES)" \
-	  LIB_FILES_$(HOLD_CORNER)="$(ECO_TOP_LIB_FILES_FF)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
-	  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_TREE_BUILT=1 SCRATCH=$(ECO_TOP_DIR)/scratch REPORTS=$(ECO_TOP_REPORTS) \
-	  IN_DB=$(TOP_DIR)/6_final.odb PARTITION_LEF=$(ECO_VIEWS)/$(PART).lef OUT_DB=$@ OUT_DEF=$(ECO_TOP_DIR)/6_final.def \
-	  OUT_NETLIST=$(ECO_TOP_DIR)/6_final.v OUT_SPEF=$(ECO_TOP_DIR)/6_final.spef \
-	  $(call router_run,eco/$(ECO)/top_eco.tcl),$(ECO_TOP_DIR)/logs/6_final.log)
-
-$(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.v $(ECO_TOP_DIR)/6_final.spef: $(ECO_TOP_DIR)/6_final.odb
-	@test -f $@
-
-$(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/6_final.odb $(ECO_PART_DIR)/6_final.gds $(ECO_VIEWS)/$(PART).lef flow/scripts/top_gds.py
-	@mkdir -p $(ECO_TOP_DIR)/logs
-	$(call run_logged,$(TOP_KLAYOUT) -rd design_def=$(ECO_TOP_DIR)/6_final.def -rd lyt=$(TOP_LYT) \
-	  -rd lefs="$(ECO_TOP_LEF_FILES)" -rd cell_gds="$(TOP_CELL_GDS)" -rd partition_gds=$(ECO_PART_DIR)/6_final.gds \
-	  -rd allow_empty='$(TOP_GDS_ALLOW_EMPTY)' -rd out=$@ -r flow/scripts/top_gds.py,$(ECO_TOP_DIR)/logs/6_final_gds.log)
-
-$(ECO_TOP_REPORTS)/layout.png: $(ECO_TOP_DIR)/6_final.gds flow/scripts/top_image.py
-	@mkdir -p $(ECO_TOP_REPORTS)
-	$(call run_logged,$(TOP_KLAYOUT) -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ \
-	  -r flow/scripts/top_image.py,$(ECO_TOP_DIR)/logs/layout_image.log)
-
-$(foreach run,$(FLAT_RUNS),$(ECO_FLAT_DIR)/$(run).summary.txt): $(ECO_FLAT_DIR)/%.summary.txt: $(TOP_DIR)/6_final.odb \
-  $(ECO_PART_DIR)/6_final.odb scripts/flat_timing.tcl scripts/annotation.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
-	@mkdir -p $(ECO_FLAT_DIR)
-	$(call run_logged,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  FLAT_SETUP_CORNER=$(SETUP_CORNER) FLAT_LIBS="$(LIBS_$(word 2,$(subst _, ,$*)))" \
-	  FLAT_SDC=constraints/$(TOP).$(word 1,$(subst _, ,$*)).sdc TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	  TOP_SPEF=$(FLAT_TOP_SPEF) PARTITION_NETLIST=$(ECO_PART_DIR)/6_final.v PARTITION_SPEF=$(ECO_PART_DIR)/6_final.spef \
-	  PARTITIONS="$(FLAT_PARTITIONS)" FLAT_OUT=$(ECO_FLAT_DIR) sta -no_splash -exit scripts/flat_timing.tcl,$(ECO_FLAT_DIR)/$*.log)
-
-$(ECO_FLAT_DIR)/clock_report.txt: $(ECO_FLAT_DIR)/func_$(SETUP_CORNER).summary.txt scripts/clock_report.py
-	$(PYTHON) scripts/clock_report.py $(ECO_FLAT_DIR)/clock_arrivals.tsv --def $(TOP_DIR)/6_final.def --report $@ \
-	  --handoff $(ECO_FLAT_DIR)/clock_handoff.tsv
-
-# TOP UNCHANGED
-# Sign-off's frozen check can't read the router's database as its start, and refuses a DEF start that
-# equals the final layout, as the top's DEF of 1.1 does. In its place, the top's DEF must equal the
-# start, and the ECO partition's abstract must keep the size and every pin of 1.0's, since the top's
-# wiring meets those pins. A moved pin must fail.
-.PHONY: eco-top-unchanged eco-top-unchanged-cases
-eco-top-unchanged: $(ECO_TOP_DIR)/6_final.def $(ECO_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART).lef
-	cmp $(TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.def
-	@echo "PASS $(TOP): the DEF of 1.1 equals the start"
-	$(PYTHON) scripts/abstract_pins.py $(PART_VIEWS)/$(PART).lef $(ECO_VIEWS)/$(PART).lef --macro $(PART)
-
-eco-top-unchanged-cases:
-	$(PYTHON) scripts/abstract_pins.py tests/cases/eco/partition.lef tests/cases/eco/partition.lef --macro $(PART)
-	! $(PYTHON) scripts/abstract_pins.py tests/cases/eco/partition.lef tests/cases/eco/moved_pin.lef --macro $(PART) \
-	  && echo "moved_pin: failed as it must"
+eco-top: eco-part-gds eco-part-views
+	$(ECO_MAKE) top-final

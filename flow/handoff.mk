@@ -8,20 +8,17 @@ HANDOFF_WORK := $(GRADE_BUILD)/handoff_work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := $(SETUP_CORNER) $(HOLD_CORNER)
 
-# Release 1.1: the ECO partition inside the top's database of 1.1. A grade: its own levels.
-ifeq ($(GRADE),)
-HANDOFF_TOP_DIR := $(ECO_TOP_DIR)
+# Release 1.1: its own top around the ECO partition. A grade: its own levels.
+ifeq ($(GRADE),$(ECO))
 HANDOFF_PART_DIR := $(ECO_PART_DIR)
 HANDOFF_PART_VIEWS := $(ECO_VIEWS)
-HANDOFF_TOP_GDS := $(ECO_TOP_DIR)/6_final.gds
-HANDOFF_FLAT_DIR := $(ECO_FLAT_DIR)
 else
-HANDOFF_TOP_DIR := $(TOP_DIR)
 HANDOFF_PART_DIR := $(PART_DIR)
 HANDOFF_PART_VIEWS := $(PART_VIEWS)
+endif
+HANDOFF_TOP_DIR := $(TOP_DIR)
 HANDOFF_TOP_GDS := $(TOP_DIR)/6_final.gds
 HANDOFF_FLAT_DIR := $(FLAT_DIR)
-endif
 
 # The routed top that the views, timing sessions, pin order and clock report read. Release 1.4's hand-off
 # of the changed top sets it, with the other folders above, on make's command line.
@@ -29,22 +26,23 @@ HANDOFF_ROUTED_TOP := $(TOP_DIR)
 
 .PHONY: handoff handoff-grades handoff-cases
 
-# Without GRADE, both grades, the derivative of 1.3, the derivative's changed top of 1.4 and the low-power
-# revision of 1.5 with its SRAM clock table are handed off, each into its own folder, and handoff-grades
-# hands off the two grades alone. The derivative's
-# folder of 1.3 holds the start of the change, whose metal layers are withdrawn.
+# Without GRADE, every part in use is handed off, each into its own folder: release 1.1, the 1.25 GHz grade,
+# the two-rule derivative and the low-power revision with its SRAM clock table; handoff-grades hands off
+# the first two alone.
 handoff: handoff-grades
 ifeq ($(GRADE),)
 	$(DERIVATIVE_MAKE) handoff
-	$(MAKE) rule-count-handoff
 	$(LP_MAKE) handoff
 	$(MAKE) lp-sram-clocks
 endif
 
+ifeq ($(GRADE),)
+handoff-grades:
+	$(ECO_MAKE) handoff-grades
+	$(GRADE_MAKE) handoff-grades
+else
 handoff-grades: $(HANDOFF)/contents.txt
 	@cat $(HANDOFF)/contents.txt
-ifeq ($(GRADE),)
-	$(GRADE_MAKE) handoff
 endif
 
 # TIMING VIEWS
@@ -78,10 +76,10 @@ $(HANDOFF)/$(TOP).lef: $(HANDOFF_ROUTED_TOP)/6_final.odb $(HANDOFF_PART_VIEWS)/$
 HANDOFF_TABLES := $(foreach level,partition flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_WORK)/$(level)_$(mode)_$(corner).tsv)))
 handoff_word = $(word $(1),$(subst _, ,$(2)))
-handoff_sdc = constraints/$(if $(filter flat,$(1)),$(TOP_DESIGN),$(PART_DESIGN)).$(2).sdc
+handoff_sdc = constraints/$(if $(filter flat,$(1)),$(TOP),$(PART))$(SDC_SUFFIX).$(2).sdc
 
 $(HANDOFF_TABLES): $(HANDOFF_WORK)/%.tsv: $(HANDOFF_ROUTED_TOP)/6_final.odb $(HANDOFF_PART_DIR)/6_final.odb scripts/partition_budgets.tcl scripts/annotation.tcl \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP_DESIGN).$(mode).sdc constraints/$(PART_DESIGN).$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP)$(SDC_SUFFIX).$(mode).sdc constraints/$(PART)$(SDC_SUFFIX).$(mode).sdc)
 	@mkdir -p $(HANDOFF_WORK)
 	$(call run_logged,BUDGET_LEVEL=$(call handoff_word,1,$*) BUDGET_MODE=$(call handoff_word,2,$*) \
 	  BUDGET_CORNER=$(call handoff_word,3,$*) BUDGET_LIBS="$(LIBS_$(call handoff_word,3,$*))" \

@@ -3,11 +3,11 @@
 # settings and layouts stay those of release 1.3, whose routed top the change starts from. Its RTL,
 # bench, model and case changes are the patches in eco/rule_count, applied to a copy of the derivative's
 # patched sources, from which the cases are made again.
-RULE_COUNT := rule_count
-RULE_COUNT_DIR := $(BUILD)/$(DERIVATIVE)/$(RULE_COUNT)
-RULE_COUNT_SRC := $(RULE_COUNT_DIR)/src
+# RULE_COUNT, RULE_COUNT_DIR and RULE_COUNT_SRC are set in flow/derivative.mk.
 RULE_COUNT_STAMPS := $(RULE_COUNT_DIR)/stamps
 RULE_COUNT_PATCHES := $(sort $(wildcard eco/$(RULE_COUNT)/*.patch))
+# The repair's own changes to the derivative's bench, where its patch for release 1.1 does not apply.
+RULE_COUNT_REPAIR_PATCHES := $(sort $(wildcard repair/$(REPAIR)/*_r2.patch))
 
 .PHONY: rule-count-sources
 
@@ -16,7 +16,7 @@ rule-count-sources: $(RULE_COUNT_SRC)/patched
 # SOURCES
 $(RULE_COUNT_STAMPS)/sources: $(DERIVATIVE_SRC)/patched FORCE
 	@mkdir -p $(RULE_COUNT_STAMPS)
-	@$(STAMP) $@ $(RULE_COUNT_PATCHES) $(wildcard eco/$(RULE_COUNT)/make_cases.py) derivative/$(DERIVATIVE)/make_cases.py \
+	@$(STAMP) $@ $(RULE_COUNT_PATCHES) $(RULE_COUNT_REPAIR_PATCHES) $(wildcard eco/$(RULE_COUNT)/make_cases.py) derivative/$(DERIVATIVE)/make_cases.py \
 	  $(addprefix $(DERIVATIVE_SRC)/,$(ECO_COPIED))
 
 $(RULE_COUNT_SRC)/patched: $(RULE_COUNT_STAMPS)/sources
@@ -24,7 +24,7 @@ $(RULE_COUNT_SRC)/patched: $(RULE_COUNT_STAMPS)/sources
 	mkdir -p $(RULE_COUNT_SRC)
 	cd $(DERIVATIVE_SRC) && cp -r --parents $(ECO_COPIED) $(abspath $(RULE_COUNT_SRC))/
 	find $(RULE_COUNT_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	$(foreach patch,$(RULE_COUNT_PATCHES),patch -p1 --no-backup-if-mismatch -s -d $(RULE_COUNT_SRC) < $(patch);)
+	$(foreach patch,$(RULE_COUNT_PATCHES) $(RULE_COUNT_REPAIR_PATCHES),patch -p1 --no-backup-if-mismatch -s -d $(RULE_COUNT_SRC) < $(patch);)
 	rm -f $(RULE_COUNT_SRC)/tests/cases/*.hex
 	$(PYTHON) $(RULE_COUNT_SRC)/tests/cases/make_cases.py --out $(RULE_COUNT_SRC)/tests/cases \
 	  > $(RULE_COUNT_DIR)/cases.log

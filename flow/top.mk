@@ -6,15 +6,16 @@ TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_LOGS := $(TOP_DIR)/logs
 TOP_REPORTS := $(TOP_DIR)/reports
 TOP_RTL := $(call design_files,$(TOP_DESIGN))
-TOP_SDC := constraints/$(TOP_DESIGN).func.sdc
-TOP_SHIFT_SDC := constraints/$(TOP_DESIGN).shift.sdc
+TOP_SDC := constraints/$(TOP)$(SDC_SUFFIX).func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP)$(SDC_SUFFIX).shift.sdc
 
-# Views of the placed partition, from the partition flow.
-TOP_PART_LEF := $(PART_DIR)/views/sgc_partition.lef
-TOP_PART_LIB := $(PART_DIR)/views/sgc_partition_SS.lib
+# Views of the placed partition, from the partition flow; for release 1.1, from its ECO partition.
+TOP_PART_DIR := $(if $(filter $(ECO_GRADE),$(GRADE)),$(BUILD)/eco/$(ECO_GRADE)/$(PART),$(PART_DIR))
+TOP_PART_LEF := $(TOP_PART_DIR)/views/sgc_partition.lef
+TOP_PART_LIB := $(TOP_PART_DIR)/views/sgc_partition_SS.lib
 
-TOP_PART_LIB_FF := $(PART_DIR)/views/sgc_partition_FF.lib
-TOP_PART_GDS := $(PART_DIR)/6_final.gds
+TOP_PART_LIB_FF := $(TOP_PART_DIR)/views/sgc_partition_FF.lib
+TOP_PART_GDS := $(TOP_PART_DIR)/6_final.gds
 
 TOP_LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(TOP_PART_LEF)
 TOP_LIB_FILES := $(call cell_libs,SS) $(TOP_PART_LIB)
@@ -266,8 +267,8 @@ FLAT_DIR := $(GRADE_BUILD)/flat
 FLAT_RUNS := func_$(SETUP_CORNER) func_$(HOLD_CORNER) shift_$(SETUP_CORNER) shift_$(HOLD_CORNER)
 FLAT_TOP_NETLIST := $(TOP_DIR)/6_final.v
 FLAT_TOP_SPEF := $(TOP_DIR)/6_final.spef
-FLAT_PART_NETLIST := $(PART_DIR)/6_final.v
-FLAT_PART_SPEF := $(PART_DIR)/6_final.spef
+FLAT_PART_NETLIST := $(TOP_PART_DIR)/6_final.v
+FLAT_PART_SPEF := $(TOP_PART_DIR)/6_final.spef
 FLAT_PARTITIONS := u_part0 u_part1 u_part2 u_part3
 
 .PHONY: flat-timing clock-report
@@ -275,11 +276,11 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).summary.txt)
 clock-report: $(FLAT_DIR)/clock_report.txt
 
 $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).summary.txt): $(FLAT_DIR)/%.summary.txt: $(TOP_DIR)/6_final.odb \
-  $(PART_DIR)/6_final.odb scripts/flat_timing.tcl scripts/annotation.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
+  $(TOP_PART_DIR)/6_final.odb scripts/flat_timing.tcl scripts/annotation.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
 	@mkdir -p $(FLAT_DIR)
 	$(call run_logged,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_SETUP_CORNER=$(SETUP_CORNER) FLAT_LIBS="$(LIBS_$(word 2,$(subst _, ,$*)))" \
-	  FLAT_SDC=constraints/$(TOP_DESIGN).$(word 1,$(subst _, ,$*)).sdc TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_SDC=constraints/$(TOP)$(SDC_SUFFIX).$(word 1,$(subst _, ,$*)).sdc TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  TOP_SPEF=$(FLAT_TOP_SPEF) PARTITION_NETLIST=$(FLAT_PART_NETLIST) PARTITION_SPEF=$(FLAT_PART_SPEF) \
 	  PARTITIONS="$(FLAT_PARTITIONS)" FLAT_OUT=$(FLAT_DIR) sta -no_splash -exit scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log)
 
@@ -339,9 +340,12 @@ floorplan-cases:
 
 # SIZES BY UNIT
 .PHONY: unit-sizes unit-sizes-cases
-unit-sizes: $(PART_DIR)/1_synth.v $(TOP_DIR)/1_synth.v
+# The top of release 1.1 is sized alone: its ECO partition is the 1.0 partition's, sized by make without GRADE.
+unit-sizes: $(if $(filter $(ECO_GRADE),$(GRADE)),,$(PART_DIR)/1_synth.v) $(TOP_DIR)/1_synth.v
+ifneq ($(GRADE),$(ECO_GRADE))
 	$(PYTHON) flow/scripts/unit_sizes.py $(PART_DIR)/1_synth.v --rtl rtl --cell-counts $(PART_REPORTS)/1_synth.cells.json \
 	  --json $(PART_REPORTS)/1_synth.units.json
+endif
 	$(PYTHON) flow/scripts/netlist_cell_counts.py $(TOP_DIR)/1_synth.v --json $(TOP_REPORTS)/1_synth.cells.json \
 	  --max-slvt-pct 100
 	$(PYTHON) flow/scripts/unit_sizes.py $(TOP_DIR)/1_synth.v --rtl rtl --cell-counts $(TOP_REPORTS)/1_synth.cells.json \

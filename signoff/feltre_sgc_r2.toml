@@ -47,8 +47,8 @@ reason = "ring reset pin, asynchronous at the pin, into its two-flop synchronize
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_write_cdc.request", "u_write_cdc.ack", "u_write_cdc.busy", "u_write_cdc.reset_report", "u_write_ctrl.g_parity[*].gray"]
-reason = "write request, acknowledge, core busy and core-in-reset levels of the four-phase handshake, and the Gray-coded parity error counters, each bit through a two-flop synchronizer"
+from = ["u_write_cdc.request", "u_write_cdc.ack", "u_write_cdc.busy", "u_write_cdc.reset_report", "u_write_cdc.ring_reset_ack", "u_write_ctrl.g_parity[*].gray"]
+reason = "write request, acknowledge, core busy and core reset report levels of the four-phase handshakes, the ring side's acknowledge of that report, and the Gray-coded parity error counters, whose registers change at most one bit an edge (a core reset rewrites them one bit an edge while the ring side sees the core in reset), each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

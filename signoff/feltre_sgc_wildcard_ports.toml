@@ -2,9 +2,9 @@ include = "signoff/feltre_sgc.limits.toml"
 design = "designs/feltre_sgc_wildcard_ports.json"
 
 [files]
-synth = "build/feltre_sgc/1_synth.v"
-def = "build/eco/wildcard_ports/feltre_sgc/6_final.def"
-gds = "build/eco/wildcard_ports/feltre_sgc/6_final.gds"
+synth = "build/wildcard_ports/feltre_sgc/1_synth.v"
+def = "build/wildcard_ports/feltre_sgc/6_final.def"
+gds = "build/wildcard_ports/feltre_sgc/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -47,20 +47,10 @@ reason = "ring reset pin, asynchronous at the pin, into its two-flop synchronize
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_write_cdc.request", "u_write_cdc.ack", "u_write_cdc.busy", "u_write_cdc.reset_report", "u_write_ctrl.g_parity[*].gray"]
-reason = "write request, acknowledge, core busy and core-in-reset levels of the four-phase handshake, and the Gray-coded parity error counters, each bit through a two-flop synchronizer"
+from = ["u_write_cdc.request", "u_write_cdc.ack", "u_write_cdc.busy", "u_write_cdc.reset_report", "u_write_cdc.ring_reset_ack", "u_write_ctrl.g_parity[*].gray"]
+reason = "write request, acknowledge, core busy and core reset report levels of the four-phase handshakes, the ring side's acknowledge of that report, and the Gray-coded parity error counters, whose registers change at most one bit an edge (a core reset rewrites them one bit an edge while the ring side sees the core in reset), each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_write_cdc.hold_target", "u_write_cdc.hold_partition", "u_write_cdc.hold_address", "u_write_cdc.g_word[*].word"]
 reason = "the write held in ring-domain registers while the request is high, copied into the staging register only after the synchronized request"
-
-# ECO
-# The top's database of 1.1 is the routed 1.0 database with the ECO partition's abstract and timing
-# views read in, so its layout is that of 1.0. Only the partition inside it changes, through its GDS,
-# abstract, timing views and sign-off report.
-[frozen]
-start = "build/feltre_sgc/6_final.odb"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.1 changes only the partition; the top's netlist, placement, clock tree, pins and wiring are those of 1.0"

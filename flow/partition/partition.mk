@@ -6,8 +6,8 @@ PART_LOGS := $(PART_DIR)/logs
 PART_REPORTS := $(PART_DIR)/reports
 PART_STAMPS := $(PART_DIR)/stamps
 PART_RTL := $(call design_files,$(PART_DESIGN))
-PART_SDC := constraints/$(PART_DESIGN).func.sdc
-PART_SHIFT_SDC := constraints/$(PART_DESIGN).shift.sdc
+PART_SDC := constraints/$(PART)$(SDC_SUFFIX).func.sdc
+PART_SHIFT_SDC := constraints/$(PART)$(SDC_SUFFIX).shift.sdc
 
 include flow/partition/config.mk
 
