@@ -164,9 +164,12 @@ interface*, section Resets.
   to at least eight cycles and keeps ``req_ready`` low until every partition
   has left reset, so the chip needs no timer. It clears the range table, the
   default partition, the default actions and the root nodes, which software
-  writes again. Node tables and leaf words are kept. While the core is in
-  reset the block refuses ring writes with the status "refused in reset", and
-  software retries them.
+  writes again. Node tables and leaf words are kept. While the ring side sees
+  the core in reset, for four to six ring cycles after a short pulse, the
+  block refuses ring frames with the status "refused in reset", and software
+  retries them. A write that a core reset drops sets the sticky drop bit and
+  is never performed afterwards, and a write that is performed never sets it
+  (parts of release 1.6; see Release 1.6).
 - ``ring_rst_n`` must be low for at least one ``ring_clk`` edge and is not
   stretched. Lookups go on through it, and a write that the core has already
   copied is finished.
@@ -720,16 +723,15 @@ These hand-off figures rest on the SRAM's typical-only model, timed with a
 Hand-off
 --------
 
-``make handoff`` builds the hand-off of both grades, the two-rule derivative
-and the low-power revision from a clean checkout, release 1.1's into
-``build/handoff``, the 1.25 GHz grade's into ``build/1250/handoff``, the
-derivative's of release 1.3 into ``build/r2/handoff``, the derivative's of
-release 1.4 into ``build/r2/rule_count/handoff`` and the revision's of release
-1.5 into ``build/lp/handoff``, with its table of the gate in front of every
-SRAM clock pin and that pin's insertion in each placed copy at SS and FF
-(``sram_clock_gates.tsv``). The derivative's folders also hold the spare
-lists of both levels, and that of 1.4 the list of changed layers. Each
-holds:
+``make handoff`` builds the hand-off of every part in use, as built at
+release 1.6, from a clean checkout: the 1.125 GHz part of release 1.1 into
+``build/wildcard_ports/handoff``, the 1.25 GHz grade's into
+``build/1250/handoff``, the two-rule derivative's with the rules-per-leaf
+code into ``build/r2/handoff`` and the low-power revision's into
+``build/lp/handoff``, with its table of the gate in front of every SRAM clock
+pin and that pin's insertion in each placed copy at SS and FF
+(``sram_clock_gates.tsv``). The derivative's folder also holds the spare
+lists of both levels. Each holds:
 
 - the top's GDS with the four partitions merged in (``feltre_sgc.gds``) and
   the partition's GDS,
