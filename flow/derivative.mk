@@ -58,6 +58,12 @@ export SPARE_AREA_PCT := 1.0
 export PIN_BAND_BOTTOM := 3.5
 FLOORPLAN_SETTINGS += FIXED_DIE_WIDTH FIXED_DIE_HEIGHT SPARE_AREA_PCT
 PIN_BAND_CHECK := $(PIN_BAND_BOTTOM) 60.832  # to 2 um below the SRAM row
+
+# BUDGET REPAIR
+# The routed top of release 1.6 left u_part0's parity_error 11.4 ps over its budget at SS (391.4 ps
+# against 380.0): the partition pin reaches u_spine0's response parity register through two repeaters, an
+# AND gate and a third repeater, all RVT. The final stage swaps these four to SLVT.
+export TOP_BUDGET_SLVT := rebuffer202 rebuffer203 _09571_ rebuffer1433
 PART_CHECK_ARGS := --pin-band $(PIN_BAND_CHECK)
 
 # SPARE CELLS
