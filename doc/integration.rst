@@ -151,7 +151,9 @@ flop inside resets synchronously. The clocks must therefore run while their
 reset is low.
 
 At power-up, assert both resets with both clocks running for at least ten
-cycles of each clock, and release them in any order. The core reset stretcher
+cycles of each clock, and release them in any order. The core's reset report
+to the ring side starts known only once the ring side's reset has reached it,
+which these ten ring cycles ensure. The core reset stretcher
 keeps a history of eight synchronized samples, which is known only after
 eight low samples, and the synchronizer adds two. SRAM contents are unknown
 after power-up, but no lookup reaches them until their parents are written.

@@ -11,9 +11,10 @@ DROP_IN_CASES := tests/cases/drop_in
 
 .PHONY: grade-drop-in grade-drop-in-cases
 
-# The grade's files are built by a make of their own, since GRADE changes the build folders.
+# The grade's files and 1.1's top are built by makes of their own, since GRADE changes the build folders.
 grade-drop-in:
-	$(MAKE) $(DROP_IN_REFERENCE_LEF) $(DROP_IN_REFERENCE_DEF)
+	$(MAKE) $(DROP_IN_REFERENCE_LEF)
+	$(ECO_MAKE) top-final
 	$(MAKE) GRADE=$(DROP_IN_GRADE) part-views top-final
 	$(PYTHON) scripts/abstract_pins.py $(DROP_IN_REFERENCE_LEF) $(DROP_IN_GRADE_LEF) --macro $(PART)
 	$(PYTHON) scripts/top_outline.py $(DROP_IN_REFERENCE_DEF) $(DROP_IN_GRADE_DEF) --master $(PART)

@@ -1,6 +1,7 @@
 import argparse
 import collections
 import json
+import math
 import os
 import re
 import sys
@@ -18,10 +19,10 @@ RECORD_DIGITS = 40
 # The clock phases, margins and waits of the testbench's workload run.
 RING_PERIOD = 5000
 RING_PHASE = 1370
-START_CYCLES = 20
+START_CYCLES = 20  # at least: at power-up the bench holds both resets for ten ring cycles
 FINAL_CYCLES = 50
 FREE_MARGIN = 80000
-RESET_GONE_MARGIN = 60000
+CLEAR_EDGES = 9
 SYNC_LATEST = 3 * RING_PERIOD
 SYNC_EARLIEST = RING_PERIOD
 WRITE_DONE_CYCLES = 32
@@ -149,6 +150,8 @@ class Replay:
         self.ready_edge = None
         self.reset_active = True
         self.ready_rise_time = None
+        self.report_fall_max = None
+        self.ring_ack_from = -10**12  # the ring side acknowledges no report before its reset ends
         self.slot_edges = []
         self.slot_due = []  # (edge, write)
         self.last_slot_time = -10**12
@@ -228,6 +231,8 @@ class Replay:
             if ready:
                 self.reset_active = False
                 self.ready_rise_time = edge * self.period
+                ack_max = max(self.report_rise_max(), self.ring_ack_from) + SYNC_LATEST + RING_PERIOD + 3 * self.period
+                self.report_fall_max = max(ack_max, self.ready_rise_time) + (CLEAR_EDGES + 2) * self.period
         elif self.slot_due and self.slot_due[0][0] < edge:
             fail(f"the slot due at core edge {self.slot_due[0][0]} was missed")
         elif self.slot_due and self.slot_due[0][0] == edge:
@@ -279,6 +284,12 @@ class Replay:
     def ring_cycle(self, edge):
         if self.ring_release_edge is None and self.ring_pin:
             self.ring_release_edge = edge
+            # A reset report still open when the ring side leaves reset waits for its acknowledge again.
+            release_time = RING_PHASE + edge * RING_PERIOD
+            self.ring_ack_from = release_time
+            if self.report_fall_max is not None:
+                fall = release_time + 2 * RING_PERIOD + SYNC_LATEST + (CLEAR_EDGES + 5) * self.period
+                self.report_fall_max = max(self.report_fall_max, fall)
         if self.header_seen:
             self.taken_count += 1
             self.header_seen = False
@@ -314,13 +325,16 @@ class Replay:
             return 1
         return 2 if now < done + FREE_MARGIN else 0
 
+    # The core's reset report rises by edge e + 3 and ends CLEAR_EDGES edges after the core has left reset and
+    # seen the ring side's acknowledge; its latest end is known once req_ready has risen, as in the bench.
+    def report_rise_max(self):
+        return self.period + 3 * self.period
+
     def in_reset_seen(self, now):
-        early = now - SYNC_LATEST - 2 * self.period
-        late = now - SYNC_EARLIEST
         reset_time = self.period
-        if late < reset_time + 2 * self.period:
+        if now - SYNC_EARLIEST < reset_time + 2 * self.period:
             return 0
-        if self.ready_rise_time is not None and early > self.ready_rise_time + RESET_GONE_MARGIN:
+        if self.report_fall_max is not None and now > self.report_fall_max + SYNC_LATEST + 2 * self.period:
             return 0
         return 1
 
@@ -331,7 +345,7 @@ class Replay:
 
     # SEQUENCER
     def sequencer(self):
-        for _ in range(START_CYCLES):
+        for _ in range(max(START_CYCLES, math.ceil(10 * RING_PERIOD / self.period))):
             yield (CORE_EDGE,)
         self.reset_hold = False
         self.ring_pin = True
