@@ -2,6 +2,37 @@ source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/top/settings.tcl
 
+# PORT BUFFERS
+# Every input port reaches a buffer first, as sign-off's electrical check asks. The repairs of placement
+# and the tree may take a port's buffer out: an input port whose net meets any other cell gets a buffer
+# again at its pin, ahead of all its loads, kept through the later repairs. The clock ports and scan_en,
+# which has its own buffer, are left alone.
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in {clk ring_clk scan_en}} {
+        continue
+    }
+    set net [$bterm getNet]
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set unbuffered 1
+        }
+    }
+    if {!$unbuffered} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set buffer [insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R -location [list $x $y] \
+        -buffer_name port_restored -net_name ${name}_restored]
+    set_dont_touch $buffer
+    puts "port buffer: $name gets [get_full_name $buffer] at ($x, $y)"
+}
+detailed_placement
+
 # GLOBAL ROUTE
 # Each layer keeps part of its tracks for the detailed router. The buses to the upper pair pass the
 # monitor keep-out on its two sides, on the vertical layers, since its obstructions close M1 to M7 over it.
