@@ -10,7 +10,9 @@ level's pins, supplies and keep-out. Port behaviour is specified in
 plan*.
 
 The figures here come from the hand-off of commit 862af52, the layout of
-release 1.1, whose top is that of release 1.0. Figures marked *estimate* rest on the kit's SRAM model, which has
+release 1.1, whose top is that of release 1.0, unless a section names a later
+release. Release 1.6 gives every part in use a new top with the same die,
+pins, partition places and keep-out (section Release 1.6). Figures marked *estimate* rest on the kit's SRAM model, which has
 a typical view only.
 
 Outline and pins
@@ -709,6 +711,29 @@ For the chip's power and IR analysis:
   accesses per SRAM of the workload are in ``build/lp/power/workload``).
 - A scan test reads and writes the SRAMs with shifted state, as in 1.1, so
   their contents must be written again after it.
+
+Release 1.6
+-----------
+
+Every part in use has a new top at release 1.6, around its unchanged
+partition: the 1.125 GHz part (``build/wildcard_ports``), the 1.25 GHz grade,
+the two-rule derivative (whose top now carries the rules-per-leaf code in its
+RTL, with no metal-only change) and the low-power revision. Each keeps the
+die, the top pins with their layers, shapes and places, the partitions' places
+and orientations and the blockages of the top it replaces, so the chip's
+floorplan does not change. The top's GDS, abstract, Liberty views, netlist,
+extraction and stand-alone constraints in each hand-off are new.
+
+For software the ring side now sees a core reset for a few ring cycles longer
+(four ring cycles after a pin pulse of one cycle, against about two), and a
+frame sent then is refused in reset, as before. A write that a core reset drops
+sets the sticky drop bit and is never performed; a write that is performed
+never sets it; a status read around a core reset returns the parity counts
+from before the reset or the cleared counts (*Feltre-SGC interface*, section
+Core reset). Parts of earlier releases can report a performed write as dropped
+and then lose the next write after a short core reset: software that runs on
+them writes again after any core reset and reads the tables' effect by
+lookups, not by the drop bit alone.
 
 Estimates
 ---------

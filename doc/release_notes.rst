@@ -1,6 +1,130 @@
 Feltre-SGC release notes
 ========================
 
+Release 1.6
+-----------
+
+Release 1.6 repairs two faults of the top's clock-domain crossings in every part in use: the 1.125 GHz
+part of release 1.1, the 1.25 GHz grade, the two-rule derivative with the rules-per-leaf code of release
+1.4, and the low-power revision of release 1.5. The partitions, their layouts, the die, pins, partition
+places and keep-out of each part are unchanged; each part's top is a new run from its RTL with the repair.
+Release 1.6 is built from commit 3159c92.
+
+.. figure:: figures/layout_1.6.png
+   :width: 60%
+
+   Routed top level of the 1.125 GHz part, M2 to M7, from the release run of 1.6: 1.0's die, partition
+   places and pins around release 1.1's partition.
+
+What is new
+~~~~~~~~~~~
+
+- A write whose frame met a short core reset could be performed and also reported dropped, and the next
+  write could then be taken and lost with no drop recorded. The core's reset report is now a four-phase
+  handshake with the ring side, and the ring side holds its request low while it sees the core in reset.
+  A taken write whose frame is still arriving at a core reset is performed or dropped and recorded, never
+  both, and no dropped write is performed later. The ring side sees the core in reset for four ring
+  cycles after a pin pulse of one cycle (five with its request high, one more where a sample resolves
+  late), about two before: *Feltre-SGC interface*, section Core reset, gives the window in edges.
+- A core reset cleared each parity counter's Gray register in one multi-bit step. Each Gray register now
+  changes one bit at an edge; after a core reset it keeps its count until the ring side sees the reset
+  and is then cleared bit by bit, so a read returns the counts before the reset or the cleared counts.
+- The interface closes five gaps in the ring's write rules: a taken write still arriving at a core reset
+  (above), cut writes (not performed, no write in flight, never reported dropped), the ignored data bits
+  of targets 10 and 13, and the condition of the busy bit.
+- The bench has two new runs, ``reset_write`` and ``gray_steps``, each failing on the RTL without the
+  repair, and its model of the reset window follows the handshake.
+- The top of 1.1 is a run of its own around the ECO partition, no longer the 1.0 top with the partition's
+  views read in; the derivative's top is built from its RTL with the rules-per-leaf code, no longer 1.3's
+  with the metal-only change. Both keep the die, pins, partition places and blockages of the tops they
+  replace. The derivative's top needed a budget repair on ``u_part0``'s ``parity_error``: four cells
+  swapped to SLVT on the routed database.
+
+Verdicts
+~~~~~~~~
+
+The release run was three clean clones beside the locked folder, each with an empty build folder, whose
+sign-off runs were kept one at a time by a lock, at 12 jobs. Every own check and hand-off passed in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict (commit)
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Static IR drop
+     - Power, *estimate*
+   * - ``sgc_partition_wildcard_ports``
+     - SIGNOFF PASS, 29 checks (2dba179)
+     - +38.1
+     - +9.7
+     - 0.48%
+     - 62.9 mW
+   * - ``feltre_sgc_wildcard_ports``
+     - SIGNOFF PASS, 29 checks (2dba179)
+     - +124.2
+     - +13.5
+     - 1.53%
+     - 256.4 mW
+   * - ``sgc_partition_1250``
+     - SIGNOFF PASS, 27 checks (2dba179)
+     - +35.2
+     - +10.8
+     - 0.49%
+     - 66.7 mW
+   * - ``feltre_sgc_1250``
+     - SIGNOFF PASS, 29 checks (2dba179)
+     - +54.6
+     - +10.8
+     - 1.31%
+     - 272.0 mW
+   * - ``sgc_partition_r2``
+     - SIGNOFF PASS, 27 checks (3159c92)
+     - +57.4
+     - +8.6
+     - 0.23%
+     - 56.5 mW
+   * - ``feltre_sgc_r2``
+     - SIGNOFF PASS, 29 checks (3159c92)
+     - +107.2
+     - +15.4
+     - 1.05%
+     - 231.0 mW
+   * - ``sgc_partition_lp``
+     - SIGNOFF PASS, 28 checks (3159c92)
+     - +52.0
+     - +9.7
+     - 0.34%
+     - 42.4 mW (goal 48.0)
+   * - ``feltre_sgc_lp``
+     - SIGNOFF PASS, 29 checks (3159c92)
+     - +106.2
+     - +15.3
+     - 1.68%
+     - 174.6 mW, a bound (goal 200.0)
+
+Flat timing is met in both modes at SS and FF in every part, TNS 0. ``make signoff-grades`` took 3,729 s,
+``make signoff-lp`` 5,074 s and ``make signoff-derivative`` 1,666 s, each with exit 0. The release
+commit is 2dba179; the revision and the derivative were signed off on 3159c92, which differs from it only
+in the top's global route stage, and their tops rebuilt from 2dba179 equal those runs' byte for byte. CI
+in a clean clone of 2dba179 with an empty HOME passed in 542 s. Details are in *Release 1.6, repair of
+the top's crossings in every part in use* among the run records.
+
+Known to be open
+~~~~~~~~~~~~~~~~
+
+- ``--release`` was not run on 1.6's configurations; the revision and the derivative were signed off one
+  commit before the release commit (above).
+- The bench sees the lost second write through its rule on unacknowledged writes only; the core's wait for
+  the acknowledge to fall, the repeated clearing pass and a ring reset during an open report are not
+  exercised; the one-bit check of the Gray registers runs on the RTL in the project's own target, not in
+  sign-off's bench, and no run skews the counters' bits.
+- At power-up the core's report is known only once the ring reset has reached the core (ten ring cycles of
+  both resets, as the integration notes ask).
+- The revision's top IR drop rose to 1.68% (2.02% with the partition), at the spine's weak south-west corner.
+- Earlier open items stand (release 1.5's block power is a bound, SRAM figures are estimates, DRC sampled).
+
 Release 1.5
 -----------
 

@@ -240,3 +240,13 @@ has not run.
      - 0
      - 0 on the sampled windows
      - 2,739.4 (partition), 1,528.2 (top)
+   * - :doc:`release-1.6`
+     - 3159c92 (derivative, revision), 2dba179 (grades, release commit)
+     - the four parts in use, both levels, flat
+     - new tops to GDS around unchanged partitions, every own check, whole sign-off of eight configurations, hand-offs
+     - tops +124.2 (1.1), +54.6 (grade), +107.2 (derivative), +106.2 (revision); flat +43.9, +29.7, +68.1, +72.3
+     - 0
+     - tops +13.5, +10.8, +15.4, +15.3; flat +9.7, +10.8, +9.3, +9.7 (FF)
+     - 0
+     - 0 on the sampled windows
+     - tops 1,525.6, 1,545.7, 1,576.4, 1,551.1
