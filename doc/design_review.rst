@@ -8,7 +8,8 @@ stated below (source: Design review of the architecture plan). Cases 11 and
 12 came up later, in the write handshake across a reset of one clock domain,
 and were fixed in the specification the same way; cases 47 and 48 came up in
 the parts in use, at the top's clock-domain crossings, and were fixed in the
-RTL of every part's top (release 1.6).
+RTL of every part's top (release 1.6), and case 49 the same way (release
+1.7).
 
 A serious case gives a wrong response or loses or corrupts a write at the
 ports. A moderate case is a budget or floorplan that would fail sign-off.
@@ -579,6 +580,22 @@ written.
        refuses reads; every other change is one Gray step.
      - the bench's check that no edge changes more than one bit of a Gray
        register, failing on the RTL without the repair
+   * - 49
+     - After a ring reset the ring side's view of the core's reset report
+       restarted from its reset value, not in reset, so status reads whose
+       headers came at ring edges ``f + 2`` and ``f + 3`` were taken whatever
+       the core did. At power-up they returned the Gray registers' power-up
+       state; with a ring reset during the clearing pass after a core reset,
+       a half-cleared code (a count of 2 for one of 170). Found in every part
+       in use.
+     - serious
+     - The view is reset to the core in reset, so those headers are refused
+       in reset and from ``f + 4`` the ring side sees the core's own report;
+       its acknowledge of the reset value makes an open report's clearing
+       pass run afresh. Every read taken returns counts the core held.
+     - bench runs of the repair at power-up in each release order and with a
+       ring reset swept across the clearing pass, failing on the RTL without
+       it, and every earlier run
 
 The review found no fault in the write slot at each target (the gate passes
 exactly edge 3k + 4 of level k and edge 28 of the addressed leaf half, and

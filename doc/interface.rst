@@ -572,7 +572,8 @@ spine, three edges later than the top.
   ``{0, 0, 0, 0}`` until tables are written again, since the root nodes are
   empty.
 - The core reports itself in reset to the ring side from edge ``e + 3``, or,
-  while the ring side still acknowledges an earlier report that has ended,
+  while the ring side still acknowledges an earlier report that has ended
+  (or, after a ring reset, its own view's reset value: section Ring reset),
   from the core edge after that acknowledge is seen low. Let ``r`` be the
   first ring edge after the core edge at which the report begins. The ring
   side sees the core in reset from ring edge ``r + 2`` (``r + 3`` where its
@@ -596,7 +597,7 @@ spine, three edges later than the top.
   late.
 - A write not acknowledged by the core by ring edge ``r + 2`` is dropped, and
   so is a taken write whose fifth word arrives from ring edge ``r + 2`` up to
-  ``s + 1``. The ring side records each drop in its sticky bit. A dropped
+  ``s + 1`` (``s + 2`` where the ring side's sample resolves late). The ring side records each drop in its sticky bit. A dropped
   write to a node table of levels 1 to 7 or to the leaf store may or may not
   have reached its table before the reset. The outcome is free, and software
   writes it again.
@@ -605,7 +606,8 @@ spine, three edges later than the top.
   after its report has ended, and the ring side raises no write request while
   it sees the core in reset, so that every request the core takes after the
   reset was made after the ring side stopped seeing the core in reset. A taken
-  write whose fifth word arrives from ring edge ``s + 2`` on is performed.
+  write whose fifth word arrives from ring edge ``s + 2`` on (``s + 3`` where
+  the ring side's sample resolves late) is performed.
   A taken write whose frame is still arriving when a core reset begins is
   therefore either performed or dropped and recorded in the sticky bit, never
   both, and a write taken after the reset is performed.
@@ -614,7 +616,8 @@ spine, three edges later than the top.
   one bit at any edge and keeps its value from before the reset until the
   core has seen the ring side's acknowledge, so that it changes to the
   cleared count only while the ring side sees the core in reset and refuses
-  reads.
+  reads. A read that the ring side takes returns counts the core held: those
+  from before the reset, or those made since it.
 
 The first request offered when ``req_ready`` rises again is accepted at that
 edge and looked up normally.
@@ -637,12 +640,29 @@ the ring side of the write handshake are reset at ring edges ``e + 2`` to
   whose fifth word was sampled before the reset is copied by the core within
   three core cycles, which is less than one ring cycle, so it is performed
   unless a core reset drops it.
-- The ring side holds the core's busy indication as busy through the reset,
-  and sees it through its synchronizer afresh afterwards. A write header
-  sampled at ring edge ``f + 2`` or ``f + 3`` is therefore refused busy, and a
-  later one is refused busy for as long as the core still finishes a write it
-  took before the reset. So the acknowledge of an old write can never complete
-  a new one. Read frames are taken from edge ``f + 2`` on.
+- The ring side holds the core's busy indication as busy and its view of the
+  core's reset report as in reset through the reset, and sees both through
+  their synchronizers afresh afterwards. A header with hop count 0 sampled at
+  ring edge ``f + 2`` or ``f + 3`` is therefore refused in reset (status 3),
+  read or write. From edge ``f + 4`` on the ring side sees the core's own
+  report, sampled from edge ``f + 2``: a frame is refused in reset while the
+  core reports itself in reset (section Core reset), and a write is refused
+  busy for as long as the core still finishes a write it took before the
+  reset. So the acknowledge of an old write can never complete a new one, and
+  a read never samples the parity error counters' Gray registers while the
+  core may be clearing them: every read taken after a ring reset returns
+  counts the core held, 0 for each partition after power-up until lookups end
+  with parity errors.
+- The ring side acknowledges its view's reset value as it does a report: its
+  acknowledge is high after ring edges ``f + 2`` and ``f + 3``, and from edge
+  ``f + 4`` on follows the core's report as seen then (section Core reset),
+  so that it falls at ``f + 4`` if the core does not report itself in reset.
+  The core treats an acknowledge that meets no report of its own as one of a
+  report that has ended: it takes no write while it sees it, and a core reset
+  then begins its report from the core edge after the acknowledge is seen
+  low. A core reset report that is open at a ring reset, or begins during
+  it, is acknowledged again from ``f + 2``, and the core clears the counters'
+  Gray registers afresh while the acknowledge is high.
 
 A frame whose header is sampled at ring edge ``f + 2`` is received and
 forwarded normally.
