@@ -572,8 +572,7 @@ spine, three edges later than the top.
   ``{0, 0, 0, 0}`` until tables are written again, since the root nodes are
   empty.
 - The core reports itself in reset to the ring side from edge ``e + 3``, or,
-  while the ring side still acknowledges an earlier report that has ended
-  (or, after a ring reset, its own view's reset value: section Ring reset),
+  while the ring side still acknowledges an earlier report that has ended,
   from the core edge after that acknowledge is seen low. Let ``r`` be the
   first ring edge after the core edge at which the report begins. The ring
   side sees the core in reset from ring edge ``r + 2`` (``r + 3`` where its
@@ -653,16 +652,14 @@ the ring side of the write handshake are reset at ring edges ``e + 2`` to
   core may be clearing them: every read taken after a ring reset returns
   counts the core held, 0 for each partition after power-up until lookups end
   with parity errors.
-- The ring side acknowledges its view's reset value as it does a report: its
-  acknowledge is high after ring edges ``f + 2`` and ``f + 3``, and from edge
-  ``f + 4`` on follows the core's report as seen then (section Core reset),
-  so that it falls at ``f + 4`` if the core does not report itself in reset.
-  The core treats an acknowledge that meets no report of its own as one of a
-  report that has ended: it takes no write while it sees it, and a core reset
-  then begins its report from the core edge after the acknowledge is seen
-  low. A core reset report that is open at a ring reset, or begins during
-  it, is acknowledged again from ``f + 2``, and the core clears the counters'
-  Gray registers afresh while the acknowledge is high.
+- The ring side's acknowledge of the core's reset report is low from ring
+  edge ``e + 2``, and the ring side never acknowledges its view's reset
+  value: the first edge at which it can raise the acknowledge again is
+  ``f + 4``, on the report as sampled from edge ``f + 2`` (section Core
+  reset). A report that is open at a ring reset, or begins during it, is
+  therefore acknowledged again only once the ring side has seen it, and the
+  core sets the counters' Gray registers to the cleared counts afresh, from
+  bit 7, while it sees that acknowledge.
 
 A frame whose header is sampled at ring edge ``f + 2`` is received and
 forwarded normally.
