@@ -590,9 +590,10 @@ written.
        in use.
      - serious
      - The view is reset to the core in reset, so those headers are refused
-       in reset and from ``f + 4`` the ring side sees the core's own report;
-       its acknowledge of the reset value makes an open report's clearing
-       pass run afresh. Every read taken returns counts the core held.
+       in reset and from ``f + 4`` the ring side sees the core's own report.
+       The ring side acknowledges a report only on a sample of it, from
+       ``f + 4``, so an open report's clearing pass runs afresh once the ring
+       side has seen it. Every read taken returns counts the core held.
      - bench runs of the repair at power-up in each release order and with a
        ring reset swept across the clearing pass, failing on the RTL without
        it, and every earlier run
