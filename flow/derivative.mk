@@ -60,11 +60,11 @@ FLOORPLAN_SETTINGS += FIXED_DIE_WIDTH FIXED_DIE_HEIGHT SPARE_AREA_PCT
 PIN_BAND_CHECK := $(PIN_BAND_BOTTOM) 60.832  # to 2 um below the SRAM row
 
 # BUDGET REPAIR
-# Cells of the routed top that the final stage swaps to SLVT (flow/top/finish.tcl), for a port that a
-# layout leaves over its budget. The top of release 1.7 meets every port's budget without a swap: its worst
-# is u_part1's parity_error, +50.9 ps at SS. At commit 2dba179 the list named the four cells that release
-# 1.6's top needed on u_part0's parity_error.
-export TOP_BUDGET_SLVT :=
+# The routed top leaves u_part0's parity_error 7.2 ps over its budget at SS (387.2 ps against 380.0): the
+# partition pin reaches u_spine0's response parity register through three repeaters and an AND gate, all
+# RVT, across the spine. The final stage gives that path SLVT cells (flow/top/finish.tcl). At commit
+# 2dba179 the same repair named release 1.6's four cells (TOP_BUDGET_SLVT).
+export TOP_BUDGET_SLVT_PATHS := u_part0/parity_error:u_spine0.response_parity_a
 PART_CHECK_ARGS := --pin-band $(PIN_BAND_CHECK)
 
 # SPARE CELLS

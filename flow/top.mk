@@ -224,13 +224,14 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
 	  $(call router_run,flow/top/route_detail.tcl),$(TOP_LOGS)/5_2_route.log)
 
 # FILL AND FINAL VIEWS
-# TOP_BUDGET_SLVT names cells that the final stage swaps to SLVT on the routed database (flow/top/finish.tcl).
-export TOP_BUDGET_SLVT ?=
+# TOP_BUDGET_SLVT_PATHS names the partition ports whose top paths the final stage gives SLVT cells on the
+# routed database (flow/top/finish.tcl).
+export TOP_BUDGET_SLVT_PATHS ?=
 $(TOP_STAMPS)/final: $(TOP_DIR)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(TOP_DIR)/5_2_route.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_PART_LIB) $(TOP_PART_LIB_FF) \
 	  flow/top/settings.tcl flow/top/finish.tcl flow/top/reports.tcl flow/scripts/hold_share.py \
 	  flow/scripts/netlist_cell_counts.py --text "$(TOOL_VERSIONS)" --text "$(TOP_LIB_FILES_FF)" \
-	  $(addprefix --setting ,$(TOP_ROUTE_SETTINGS) $(HOLD_SHARE_SETTINGS) TOP_BUDGET_SLVT)
+	  $(addprefix --setting ,$(TOP_ROUTE_SETTINGS) $(HOLD_SHARE_SETTINGS) TOP_BUDGET_SLVT_PATHS)
 
 $(TOP_DIR)/6_final.odb: $(TOP_STAMPS)/final
 	$(call run_logged,$(TOP_ROUTED_ENV) IN_DB=$(TOP_DIR)/5_2_route.odb OUT_DB=$@ OUT_DEF=$(TOP_DIR)/6_final.def \
