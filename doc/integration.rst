@@ -11,8 +11,9 @@ plan*.
 
 The figures here come from the hand-off of commit 862af52, the layout of
 release 1.1, whose top is that of release 1.0, unless a section names a later
-release. Release 1.6 gives every part in use a new top with the same die,
-pins, partition places and keep-out (section Release 1.6). Figures marked *estimate* rest on the kit's SRAM model, which has
+release. Releases 1.6 and 1.7 give every part in use a new top with the same
+die, pins, partition places and keep-out (sections Release 1.6 and Release
+1.7). Figures marked *estimate* rest on the kit's SRAM model, which has
 a typical view only.
 
 Outline and pins
@@ -176,7 +177,11 @@ interface*, section Resets.
   (parts of release 1.6; see Release 1.6).
 - ``ring_rst_n`` must be low for at least one ``ring_clk`` edge and is not
   stretched. Lookups go on through it, and a write that the core has already
-  copied is finished.
+  copied is finished. The block refuses ring frames in reset in the first two
+  ring cycles after it, and then for as long as a core reset report is open,
+  and software retries them; a status read taken after it returns parity
+  counts that the core held, 0 after power-up until lookups end with parity
+  errors (parts of release 1.7; see Release 1.7).
 
 Scan
 ----
@@ -735,6 +740,27 @@ and then lose the next write after a short core reset: software that runs on
 them writes again after any core reset and reads the tables' effect by
 lookups, not by the drop bit alone.
 
+Release 1.7
+-----------
+
+Every part in use has a new top at release 1.7, around its unchanged
+partition, with the die, top pins, partition places and orientations,
+blockages and keep-out of release 1.6, so the chip's floorplan does not
+change. The top's GDS, abstract, Liberty views, netlist, extraction and
+stand-alone constraints in each hand-off are new.
+
+For software, after every ring reset, power-up included, the ring side refuses
+a frame whose header arrives at ring edge ``f + 2`` or ``f + 3`` in reset
+(status 3), a read or a write (a write there was refused busy before), and
+then refuses frames in reset for as long as a core reset report is open. A
+status read that it takes returns parity counts that the core held: 0 after
+power-up until lookups end with parity errors, and around a core reset the
+counts from before it or those made since it (*Feltre-SGC interface*,
+sections Core reset and Ring reset). Parts of release 1.6 and earlier can
+return, in a status read taken at ring edge ``f + 2`` or ``f + 3``, the
+counters' power-up state or a half-cleared count; software that runs on them
+discards the parity counts of the first status read after a ring reset.
+
 Estimates
 ---------
 
@@ -751,7 +777,7 @@ Hand-off
 --------
 
 ``make handoff`` builds the hand-off of every part in use, as built at
-release 1.6, from a clean checkout: the 1.125 GHz part of release 1.1 into
+release 1.7, from a clean checkout: the 1.125 GHz part of release 1.1 into
 ``build/wildcard_ports/handoff``, the 1.25 GHz grade's into
 ``build/1250/handoff``, the two-rule derivative's with the rules-per-leaf
 code into ``build/r2/handoff`` and the low-power revision's into
