@@ -747,7 +747,11 @@ Every part in use has a new top at release 1.7, around its unchanged
 partition, with the die, top pins, partition places and orientations,
 blockages and keep-out of release 1.6, so the chip's floorplan does not
 change. The top's GDS, abstract, Liberty views, netlist, extraction and
-stand-alone constraints in each hand-off are new.
+stand-alone constraints in each hand-off are new. The ring-domain scan chain
+(chain 8) holds 258 flops (262 in the derivative); in the 1.125 GHz part, the
+grade and the revision the top's part of chain 0 holds 317 flops and that of
+chains 1 to 7 318 each, and in the derivative 320 or 321 (``scan_chains.txt``
+in each top's build folder gives the order).
 
 For software, after every ring reset, power-up included, the ring side refuses
 a frame whose header arrives at ring edge ``f + 2`` or ``f + 3`` in reset

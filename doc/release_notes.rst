@@ -1,6 +1,126 @@
 Feltre-SGC release notes
 ========================
 
+Release 1.7
+-----------
+
+Release 1.7 repairs the status read after a ring reset in every part in use: the 1.125 GHz part of
+release 1.1, the 1.25 GHz grade, the two-rule derivative with the rules-per-leaf code of release 1.4, and
+the low-power revision of release 1.5. The partitions, their layouts, the die, pins, partition places and
+keep-out of each part are unchanged; each part's top is a new run from its RTL with the repair. Release 1.7
+is built from commit f5400f8.
+
+.. figure:: figures/layout_1.7.png
+   :width: 60%
+
+   Routed top level of the 1.125 GHz part, M2 to M7, from the release run of 1.7: 1.0's die, partition
+   places and pins around release 1.1's partition.
+
+What is new
+~~~~~~~~~~~
+
+- After a ring reset, power-up included, a status read whose header came at ring edge ``f + 2`` or
+  ``f + 3`` was taken whatever the core was doing, and could return the parity counters' power-up state,
+  or, with the ring reset during the clearing pass after a core reset, a half-cleared count (2 for 170).
+  The ring side now holds its view of the core's reset report as "in reset" through a ring reset: a header
+  with hop count 0 at ``f + 2`` or ``f + 3`` is refused in reset (status 3), read or write (a write there
+  was refused busy before), and from ``f + 4`` the ring side sees the core's own report. It acknowledges a
+  report only on a sample of it, so a report open at a ring reset is cleared afresh once the ring side has
+  seen it. Every status read taken returns parity counts the core held: 0 after power-up until lookups end
+  with parity errors, and around a core reset the counts from before it or those made since it
+  (*Feltre-SGC interface*, sections Core reset and Ring reset). Parts of release 1.6 and earlier keep the
+  fault: software that runs on them discards the parity counts of the first status read after a ring
+  reset (*Feltre-SGC integration notes*, section Release 1.7).
+- The interface's drop rule and performed-write rule around a core reset name ``s + 2`` and ``s + 3`` where
+  the ring side's sample resolves late, so they agree.
+- The bench has two new runs, ``power_up_reads`` and ``ring_reset_clear``, each failing on the RTL without
+  the repair; ``ring_reset`` and ``ring_reset_ack`` play them.
+- The budget repair of the derivative's top takes the port's path (partition pin and register) and finds
+  its cells in the netlist, no longer a list of cell names, which changed with the new top.
+
+Verdicts
+~~~~~~~~
+
+The release run was three clean clones of f5400f8 beside the locked folder, each with an empty build
+folder, whose sign-off runs were kept one at a time by a lock, at 12 jobs. Every own check and hand-off
+passed in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Static IR drop
+     - Power, *estimate*
+   * - ``sgc_partition_wildcard_ports``
+     - SIGNOFF PASS, 29 checks
+     - +38.1
+     - +9.7
+     - 0.48%
+     - 62.9 mW
+   * - ``feltre_sgc_wildcard_ports``
+     - SIGNOFF PASS, 29 checks
+     - +114.7
+     - +16.4
+     - 1.24%
+     - 256.5 mW
+   * - ``sgc_partition_1250``
+     - SIGNOFF PASS, 27 checks
+     - +35.2
+     - +10.8
+     - 0.49%
+     - 66.7 mW
+   * - ``feltre_sgc_1250``
+     - SIGNOFF PASS, 29 checks
+     - +33.0
+     - +12.1
+     - 1.23%
+     - 272.2 mW
+   * - ``sgc_partition_r2``
+     - SIGNOFF PASS, 27 checks
+     - +57.4
+     - +8.6
+     - 0.23%
+     - 56.5 mW
+   * - ``feltre_sgc_r2``
+     - SIGNOFF PASS, 29 checks
+     - +127.8
+     - +6.4
+     - 1.05%
+     - 231.0 mW
+   * - ``sgc_partition_lp``
+     - SIGNOFF PASS, 28 checks
+     - +52.0
+     - +9.7
+     - 0.34%
+     - 42.4 mW (goal 48.0)
+   * - ``feltre_sgc_lp``
+     - SIGNOFF PASS, 29 checks
+     - +111.8
+     - +13.1
+     - 1.14%
+     - 174.5 mW, a bound (goal 200.0)
+
+Flat timing is met in both modes at SS and FF in every part, TNS 0: func setup at SS +43.9, +28.5, +68.1
+and +72.3 ps, hold at FF +9.7, +10.8, +8.9 and +9.7 ps. Every partition port budget is met in every copy;
+the grade's worst is ``u_part1``'s ``parity_error`` at +5.4 ps. ``make signoff-grades`` took 6,542 s,
+``make signoff-lp`` 5,438 s and ``make signoff-derivative`` 1,928 s, each with exit 0. CI in a clean clone of f5400f8 with an empty HOME passed in 570 s. Details are
+in *Release 1.7, reads after a ring reset in every part in use* among the run records.
+
+Known to be open
+~~~~~~~~~~~~~~~~
+
+- ``--release`` was not run on 1.7's configurations from the release clones (one run in the development
+  build stopped on its partition's older sign-off, see the run record).
+- The bench reaches the fault's window in a few trials of each sweep, at the clock phases that its
+  sweep makes; no formal proof covers the crossing, and no run skews the counters' bits.
+- The clearing pass repeated for a count that moves during it is not reached from the ports.
+- At power-up the core's report is known only once the ring reset has reached the core (ten ring cycles of
+  both resets, as the integration notes ask).
+- Earlier open items stand (release 1.5's block power is a bound, SRAM figures are estimates, DRC sampled).
+
 Release 1.6
 -----------
 

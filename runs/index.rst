@@ -250,3 +250,13 @@ has not run.
      - 0
      - 0 on the sampled windows
      - tops 1,525.6, 1,545.7, 1,576.4, 1,551.1
+   * - :doc:`release-1.7`
+     - f5400f8
+     - the four parts in use, both levels, flat
+     - new tops to GDS around unchanged partitions, every own check, whole sign-off of eight configurations, hand-offs
+     - tops +114.7 (1.1), +33.0 (grade), +127.8 (derivative), +111.8 (revision); flat +43.9, +28.5, +68.1, +72.3
+     - 0
+     - tops +16.4, +12.1, +6.4, +13.1; flat +9.7, +10.8, +8.9, +9.7 (FF)
+     - 0
+     - 0 on the sampled windows
+     - tops 1,555.0, 1,566.5, 1,558.1, 1,518.6

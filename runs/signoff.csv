@@ -16,49 +16,49 @@ feltre_sgc,timed_endpoints,13481
 feltre_sgc,wire_length_um,129637
 feltre_sgc_1250,bench_latency_cycles,37
 feltre_sgc_1250,bench_stall_cycles,0
-feltre_sgc_1250,cell_area_um2,1545.73
+feltre_sgc_1250,cell_area_um2,1566.55
 feltre_sgc_1250,core_area_um2,16993
 feltre_sgc_1250,die_area_um2,152668
 feltre_sgc_1250,excepted_endpoints,739
 feltre_sgc_1250,exceptions,17
-feltre_sgc_1250,hold_slack_ns,0.01084
+feltre_sgc_1250,hold_slack_ns,0.012148
 feltre_sgc_1250,max_delays_ns,15.8
 feltre_sgc_1250,period_ns,0.8
-feltre_sgc_1250,power_mw,272.005
-feltre_sgc_1250,setup_slack_ns,0.054637
-feltre_sgc_1250,synth_cells,6182
-feltre_sgc_1250,timed_endpoints,13513
-feltre_sgc_1250,wire_length_um,134144
+feltre_sgc_1250,power_mw,272.198
+feltre_sgc_1250,setup_slack_ns,0.033039
+feltre_sgc_1250,synth_cells,6177
+feltre_sgc_1250,timed_endpoints,13521
+feltre_sgc_1250,wire_length_um,132045
 feltre_sgc_lp,bench_latency_cycles,37
 feltre_sgc_lp,bench_stall_cycles,0
-feltre_sgc_lp,cell_area_um2,1551.09
+feltre_sgc_lp,cell_area_um2,1518.57
 feltre_sgc_lp,core_area_um2,16993
 feltre_sgc_lp,die_area_um2,152668
 feltre_sgc_lp,excepted_endpoints,739
 feltre_sgc_lp,exceptions,17
-feltre_sgc_lp,hold_slack_ns,0.015283
+feltre_sgc_lp,hold_slack_ns,0.013117
 feltre_sgc_lp,max_delays_ns,15.8888
 feltre_sgc_lp,period_ns,0.8888
-feltre_sgc_lp,power_mw,174.622
-feltre_sgc_lp,setup_slack_ns,0.106171
-feltre_sgc_lp,synth_cells,6179
-feltre_sgc_lp,timed_endpoints,13513
-feltre_sgc_lp,wire_length_um,129658
+feltre_sgc_lp,power_mw,174.506
+feltre_sgc_lp,setup_slack_ns,0.111819
+feltre_sgc_lp,synth_cells,6190
+feltre_sgc_lp,timed_endpoints,13521
+feltre_sgc_lp,wire_length_um,130990
 feltre_sgc_r2,bench_latency_cycles,37
 feltre_sgc_r2,bench_stall_cycles,0
-feltre_sgc_r2,cell_area_um2,1576.36
+feltre_sgc_r2,cell_area_um2,1558.11
 feltre_sgc_r2,core_area_um2,16305.2
 feltre_sgc_r2,die_area_um2,139650
 feltre_sgc_r2,excepted_endpoints,739
 feltre_sgc_r2,exceptions,17
-feltre_sgc_r2,hold_slack_ns,0.01535
+feltre_sgc_r2,hold_slack_ns,0.006409
 feltre_sgc_r2,max_delays_ns,15.8888
 feltre_sgc_r2,period_ns,0.8888
-feltre_sgc_r2,power_mw,230.972
-feltre_sgc_r2,setup_slack_ns,0.107232
-feltre_sgc_r2,synth_cells,6175
-feltre_sgc_r2,timed_endpoints,13561
-feltre_sgc_r2,wire_length_um,130944
+feltre_sgc_r2,power_mw,230.982
+feltre_sgc_r2,setup_slack_ns,0.127823
+feltre_sgc_r2,synth_cells,6181
+feltre_sgc_r2,timed_endpoints,13569
+feltre_sgc_r2,wire_length_um,132269
 feltre_sgc_r2_rule_count,bench_latency_cycles,37
 feltre_sgc_r2_rule_count,bench_stall_cycles,0
 feltre_sgc_r2_rule_count,cell_area_um2,1553.97
@@ -76,19 +76,19 @@ feltre_sgc_r2_rule_count,timed_endpoints,13529
 feltre_sgc_r2_rule_count,wire_length_um,128218
 feltre_sgc_wildcard_ports,bench_latency_cycles,37
 feltre_sgc_wildcard_ports,bench_stall_cycles,0
-feltre_sgc_wildcard_ports,cell_area_um2,1525.64
+feltre_sgc_wildcard_ports,cell_area_um2,1554.96
 feltre_sgc_wildcard_ports,core_area_um2,16993
 feltre_sgc_wildcard_ports,die_area_um2,152668
 feltre_sgc_wildcard_ports,excepted_endpoints,739
 feltre_sgc_wildcard_ports,exceptions,17
-feltre_sgc_wildcard_ports,hold_slack_ns,0.01353
+feltre_sgc_wildcard_ports,hold_slack_ns,0.016397
 feltre_sgc_wildcard_ports,max_delays_ns,15.8888
 feltre_sgc_wildcard_ports,period_ns,0.8888
-feltre_sgc_wildcard_ports,power_mw,256.428
-feltre_sgc_wildcard_ports,setup_slack_ns,0.12423
-feltre_sgc_wildcard_ports,synth_cells,6174
-feltre_sgc_wildcard_ports,timed_endpoints,13513
-feltre_sgc_wildcard_ports,wire_length_um,127749
+feltre_sgc_wildcard_ports,power_mw,256.477
+feltre_sgc_wildcard_ports,setup_slack_ns,0.114693
+feltre_sgc_wildcard_ports,synth_cells,6184
+feltre_sgc_wildcard_ports,timed_endpoints,13521
+feltre_sgc_wildcard_ports,wire_length_um,128685
 sgc_partition,bench_latency_cycles,37
 sgc_partition,bench_stall_cycles,0
 sgc_partition,cell_area_um2,2723.16

@@ -14,9 +14,9 @@ die of its own. The specification is the [*Feltre-SGC interface*](doc/interface.
 [*Feltre-SGC plan*](doc/plan.rst) gives the floorplan, clocking and derived budgets, and chip
 integration reads the [*Feltre-SGC integration notes*](doc/integration.rst).
 
-<img src="doc/figures/layout_1.6.png" width="480" alt="Routed top level of the 1.125 GHz part, release 1.6">
+<img src="doc/figures/layout_1.7.png" width="480" alt="Routed top level of the 1.125 GHz part, release 1.7">
 
-*Routed top level of the 1.125 GHz part, M2 to M7, from the release run of 1.6: 1.0's die, partition
+*Routed top level of the 1.125 GHz part, M2 to M7, from the release run of 1.7: 1.0's die, partition
 places, pins and keep-out around release 1.1's partition.*
 
 ## Targets and results
@@ -34,8 +34,11 @@ release run was made in a clean clone of the release commit with an empty build 
   as a drop-in for 1.1: section Release 1.5.
 - Release 1.6 (3159c92), the repair of the top's crossings (the core reset against the ring's write
   handshake, and the parity counters' clearing) in every part in use, each with a new top around its
-  unchanged partition: section Release 1.6. The table gives the parts as built at 1.6, from its release
-  run; the partition figures are those of the releases that built them, on the same layouts.
+  unchanged partition: section Release 1.6.
+- Release 1.7 (f5400f8), the repair of the status read after a ring reset in every part in use, each with a
+  new top around its unchanged partition: section Release 1.7. The table gives the parts as built at 1.7,
+  from its release run; the partition figures are those of the releases that built them, on the same
+  layouts.
 
 Slack is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, hold also at FF. SRAM
 paths, power and IR drop rest on a typical-only SRAM model and are estimates. The run records are in
@@ -46,30 +49,39 @@ paths, power and IR drop rest on a typical-only SRAM model and are estimates. Th
 | Core clock | 0.8888 ns, 0.8 ns for the grade | 0.8888 ns | 0.8 ns | 0.8888 ns | 0.8888 ns | `signoff/*.limits.toml` |
 | Latency | at most 37 cycles, the same in every partition | 37 in every partition | 37 in every partition | 37 in every partition | 37 in every partition | bench run workload, sign-off of both levels |
 | Throughput | one lookup a cycle, less one per write | 0 stall cycles | 0 stall cycles | 0 stall cycles | 0 stall cycles | bench run workload, sign-off of both levels |
-| Setup, SS, flat | no negative slack | +43.9 ps (func), +659.0 ps (shift), TNS 0 | +29.7 ps (func), +586.7 ps (shift), TNS 0 | +68.1 ps (func), +654.3 ps (shift), TNS 0 | +72.3 ps (func), +663.1 ps (shift), TNS 0 | `make GRADE=wildcard_ports flat-timing`, and with `GRADE=1250`, `r2`, `lp` |
-| Hold, SS and FF, flat | no negative slack | +32.5 / +9.7 ps in both modes | +27.6 / +10.8 ps in both modes | +35.4 / +9.3 ps in both modes | +35.2 / +9.7 ps in both modes | as above |
-| Setup and hold, each level | no negative slack at SS, TT and FF | partition +38.1 / +9.7 ps, top +124.2 / +13.5 ps | partition +35.2 / +10.8 ps, top +54.6 / +10.8 ps | partition +57.4 / +8.6 ps, top +107.2 / +15.4 ps | partition +52.0 / +9.7 ps, top +106.2 / +15.3 ps | sign-off of each level |
-| Port budgets | every partition port in each placed copy | met, worst +40.0 ps setup and +0.0 ps hold (func) | met, worst +34.4 ps setup and +15.6 ps hold (func) | met, worst +57.1 ps setup and +11.6 ps hold (func), after the budget repair of four cells | met, worst +50.2 ps setup and +15.4 ps hold (func) | `make handoff` |
+| Setup, SS, flat | no negative slack | +43.9 ps (func), +677.0 ps (shift), TNS 0 | +28.5 ps (func), +573.2 ps (shift), TNS 0 | +68.1 ps (func), +650.4 ps (shift), TNS 0 | +72.3 ps (func), +655.6 ps (shift), TNS 0 | `make GRADE=wildcard_ports flat-timing`, and with `GRADE=1250`, `r2`, `lp` |
+| Hold, SS and FF, flat | no negative slack | +37.5 / +9.7 ps in both modes | +27.6 / +10.8 ps in both modes | +35.4 / +8.9 ps in both modes | +35.2 / +9.7 ps in both modes | as above |
+| Setup and hold, each level | no negative slack at SS, TT and FF | partition +38.1 / +9.7 ps, top +114.7 / +16.4 ps | partition +35.2 / +10.8 ps, top +33.0 / +12.1 ps | partition +57.4 / +8.6 ps, top +127.8 / +6.4 ps | partition +52.0 / +9.7 ps, top +111.8 / +13.1 ps | sign-off of each level |
+| Port budgets | every partition port in each placed copy | met, worst +30.5 ps setup and +11.0 ps hold (func) | met, worst +5.4 ps setup and +14.4 ps hold (func) | met, worst +35.0 ps setup and +11.5 ps hold (func), after the budget repair of one path | met, worst +68.2 ps setup and +9.3 ps hold (func) | `make handoff` |
 | Request input, response output, ring ports | 400 ps, 445 ps, 2.0 ns | constrained as required | constrained as required | constrained as required | constrained as required | `constraints/feltre_sgc*.func.sdc`, sign-off of the top |
-| Clock insertion, flat | at most 595 ps | 311.2 ps at SS, 212.2 ps at FF | 317.4 ps at SS, 217.7 ps at FF | 327.9 ps at SS, 221.0 ps at FF | 334.8 ps at SS, 226.7 ps at FF | `make clock-report` with `GRADE`, `make handoff` |
-| Clock skew, flat | at most 100 ps over every flop and SRAM clock pin | 44.6 ps at SS, 36.0 ps at FF over 19,491 sinks | 49.8 ps at SS, 40.7 ps at FF over 19,491 sinks | 45.5 ps at SS, 35.6 ps at FF over 19,051 sinks, spare registers included | 55.0 ps at SS, 41.7 ps at FF over 19,491 sinks, the 36 SRAM pins behind their gates | as above |
-| Hold buffers | under 10% of cell area | 2.66% in the partition, 4.22% of the top's own | 2.99% in the partition, 4.86% of the top's own | 2.85% in the partition, 5.98% of the top's own | 2.84% in the partition, 6.09% of the top's own | final stage of each level |
+| Clock insertion, flat | at most 595 ps | 311.3 ps at SS, 213.5 ps at FF | 318.1 ps at SS, 218.3 ps at FF | 327.8 ps at SS, 220.5 ps at FF | 334.8 ps at SS, 228.4 ps at FF | `make clock-report` with `GRADE`, `make handoff` |
+| Clock skew, flat | at most 100 ps over every flop and SRAM clock pin | 42.9 ps at SS, 37.1 ps at FF over 19,491 sinks | 49.2 ps at SS, 40.9 ps at FF over 19,491 sinks | 46.1 ps at SS, 34.8 ps at FF over 19,051 sinks, spare registers included | 53.0 ps at SS, 39.2 ps at FF over 19,491 sinks, the 36 SRAM pins behind their gates | as above |
+| Hold buffers | under 10% of cell area | 2.66% in the partition, 5.77% of the top's own | 2.99% in the partition, 5.73% of the top's own | 2.85% in the partition, 3.87% of the top's own | 2.84% in the partition, 3.83% of the top's own | final stage of each level |
 | Partition utilization | 53% | 53.1% at global placement | 53.1% at global placement in 1.1's outline | 53.0% at global placement with spares in its own outline | 53.1% at global placement in 1.1's outline | `make part-check` with `GRADE` |
 | Channels between partitions | at most 12 um | 11.868 um | 11.868 um | 11.976 um | 11.868 um | `make top-check-final` with `GRADE` |
-| SLVT share | at most 32% of cells | 2.11% in the partition, 4.36% at the top | 3.34% in the partition, 4.13% at the top | 2.0% in the partition, 4.23% at the top | 1.79% in the partition, 4.16% at the top | final stage of each level |
+| SLVT share | at most 32% of cells | 2.11% in the partition, 3.92% at the top | 3.34% in the partition, 4.1% at the top | 2.0% in the partition, 4.35% at the top | 1.79% in the partition, 4.2% at the top | final stage of each level |
 | Layers | partitions M1-M6, top M1-M7, M8-M9 power | as required | as required | as required | as required | `make part-check top-check-final`, sign-off routing |
-| Static IR drop | at most 3% per rail, shared between the levels | partition 0.48%, top 1.53%, 2.01% together | partition 0.49%, top 1.31%, 1.80% together | partition 0.23%, top 1.05%, 1.28% together | partition 0.34%, top 1.68%, 2.02% together | sign-off of each level |
-| Power, workload at TT (*estimate*) | reported; for 1.5 at most 48.0 mW per partition and 200.0 mW for the block, mode func | partition 62.9 mW, whole block 256.4 mW | partition 66.7 mW, whole block 272.0 mW | partition 56.5 mW, whole block 231.0 mW | partition 42.4 mW (63.5 pJ a lookup), whole block 174.6 mW with every copy at partition 0's figure, a bound; goals met; the copies alone 34.9, 31.9 and 30.6 mW | sign-off of each level |
+| Static IR drop | at most 3% per rail, shared between the levels | partition 0.48%, top 1.24%, 1.72% together | partition 0.49%, top 1.23%, 1.72% together | partition 0.23%, top 1.05%, 1.28% together | partition 0.34%, top 1.14%, 1.48% together | sign-off of each level |
+| Power, workload at TT (*estimate*) | reported; for 1.5 at most 48.0 mW per partition and 200.0 mW for the block, mode func | partition 62.9 mW, whole block 256.5 mW | partition 66.7 mW, whole block 272.2 mW | partition 56.5 mW, whole block 231.0 mW | partition 42.4 mW (63.5 pJ a lookup), whole block 174.5 mW with every copy at partition 0's figure, a bound; goals met; the copies alone 34.9, 31.9 and 30.6 mW | sign-off of each level |
 | Outline | about 1.3:1, frozen at RTL freeze | 445.616 x 342.6 um (1.30:1), partition 191.808 x 154.98 um, die, pins and places of 1.0's top | the same, held by `make grade-drop-in` | 424.88 x 328.68 um (1.29:1), partition 181.44 x 147.96 um, held by its die area goal (139,650 um2) | the same as 1.1, held by `make lp-drop-in` | sign-off goal `die_area_um2`, `make top-check-final` |
 | Monitor keep-out | about 30 x 30 um, no cells, no signal routing | 30.024 x 30.24 um at a third of the die height, empty | the same | 30.024 x 30.24 um at a third of the die height, empty | the same as 1.1 | `make top-check-final` |
 | Scan | full scan, shift at 100 MHz | 8 chains per partition, 9 at the top, every chain shifts | the same | the same, spare registers in the chains | the same as 1.1 | `make scan-shift` with `GRADE` |
-| Size | about 102,000 cells and 36 SRAMs placed, first estimate | 15,764 per partition and 8,504 at the top, 71,560 and 36 SRAMs | 16,581 per partition and 8,718 at the top, 75,042 and 36 SRAMs | 15,288 per partition and 9,011 at the top, 70,163 and 32 SRAMs | 15,901 per partition and 8,870 at the top, 72,474 and 36 SRAMs | final stage of each level |
+| Size | about 102,000 cells and 36 SRAMs placed, first estimate | 15,764 per partition and 8,885 at the top, 71,941 and 36 SRAMs | 16,581 per partition and 8,922 at the top, 75,246 and 36 SRAMs | 15,288 per partition and 8,697 at the top, 69,849 and 32 SRAMs | 15,901 per partition and 8,433 at the top, 72,037 and 36 SRAMs | final stage of each level |
 | Partition layout | the same in every placed copy | the ECO partition of 1.1 (17 cells added to 1.0's, 0 moved) | the grade's of 1.2 | the derivative's of 1.3, with spares | the revision's of 1.5 | sign-off frozen check of `sgc_partition_wildcard_ports`; DEFs equal byte for byte to the releases that built them |
 
 ## Closed and open
 
 Closed:
 
+- Release 1.7, the repair of the status read after a ring reset in every part in use: the interface's ring
+  reset rules (headers at ring edges `f + 2` and `f + 3` refused in reset, no acknowledge of the view's
+  reset value, every read taken returns counts the core held) and the agreeing drop and performed-write
+  rules of the core reset, design review row 49, the RTL patch `repair/reset_crossing/rtl_ring_reset.patch`,
+  the bench's new runs `power_up_reads` and `ring_reset_clear`, each seen to fail on the RTL without the
+  patch and the second also on a copy that acknowledges the reset value, a new top for each part around its
+  unchanged partition, the derivative's budget repair now found by its path, every own check and hand-off,
+  and sign-off of all eight configurations on the release commit (verdicts in the release notes, section
+  Release 1.7).
 - Release 1.6, the repair of the top's crossings in every part in use: the interface's core reset rules
   with the ring side's window in edges and the five gaps in the ring's write rules closed, design review
   rows 47 and 48, the RTL patch, the bench's new runs `reset_write` and `gray_steps`, each seen to fail
@@ -122,35 +134,32 @@ Closed:
 
 Open, and known limits of what was checked:
 
-- Release 1.6's release commit is 2dba179, on which `make signoff-grades` ran. `make signoff-lp` and
-  `make signoff-derivative` ran on 3159c92, one commit before: 2dba179 changes only the top's global
-  route stage, which restores port buffers that only the grade's top had lost, and the revision's and
-  the derivative's tops rebuilt from it equal those runs' byte for byte (DEF). `--release` was not run on
-  any configuration of 1.6.
-- The bench of the repair sees the lost second write of the fault only through its rule that no write is
-  taken while an earlier one is unacknowledged (one sticky bit serves both writes); the core's waiting
-  for the ring side's acknowledge to fall decides nothing in a zero-delay simulation, the clearing pass
-  repeated for a count that moves during it can't be reached from the ports, and a ring reset during an
-  open report is modelled but not run. The check that no edge changes more than one bit of a Gray
-  register is bound into the RTL runs of `make repair-bench-sim` alone; sign-off's crossing check reads
-  the structure only, and no run with skewed arrival of the counters' bits was made.
+- `--release` was not run on any configuration of 1.6 or 1.7 from a release clone. One run at the release
+  bars in the development build, on the top of 1.1, passed 29 checks and failed `levels`, since that
+  build's sign-off of the partition predated the new sources; it was not repeated.
+- The bench met the narrow window of the first form of the ring reset repair (which acknowledged the
+  view's reset value) in 2 to 5 of the 148 trials of its first sweep; it reaches such windows only at the
+  clock phases that its sweeps make, and no formal proof covers the crossing. The bench of 1.6's repair sees the lost second write only
+  through its rule that no write is taken while an earlier one is unacknowledged (one sticky bit serves
+  both writes); the core's waiting for the ring side's acknowledge to fall decides nothing in a zero-delay
+  simulation, and the clearing pass repeated for a count that moves during it can't be reached from the
+  ports. The check that no edge changes more than one bit of a Gray register is bound into the RTL runs of
+  `make repair-bench-sim` alone; sign-off's crossing check reads the structure only, and no run with skewed
+  arrival of the counters' bits was made.
 - At power-up the core's reset report is known only once the ring side's reset has reached the core, as
   the integration notes' ten ring cycles of both resets ensure; a four-state run whose core reset ends
   sooner keeps the report unknown.
-- The derivative's budget repair names its four cells and the port buffers are restored by rule in the
-  global route stage; a new layout must pass the hand-off's budget check and sign-off's electrical check
-  again, as these did.
-- The revision's top IR drop rose from 1.11% to 1.68% (2.02% with the partition, limit 3%), worst at a
-  clock gate's root buffer on the spine's bottom rail (200.88, 1.35 um), the weak south-west corner of
-  1.1's spine grid traced at release 1.3; 1.1's top worst hold budget is +0.0 ps (`rsp_rule[10]` of
-  `u_part3`). Both meet their limits.
+- The derivative's budget repair names the path of `u_part0`'s `parity_error` and the port buffers are
+  restored by rule in the global route stage; a new layout must pass the hand-off's budget check and
+  sign-off's electrical check again, as these did. At commit 2dba179 the budget repair named release 1.6's
+  four cells. The grade's worst port budget is +5.4 ps (`parity_error` of `u_part1`), met.
 - Release 1.5's block power is a bound that counts partition 0's activity four times; each copy's own
   figure comes from sign-off's power check on its instance (`make lp-power-copies`). Power and IR drop
   rest on the typical-only SRAM model with a fixed 3 mW allowance for each SRAM.
 - The revision's SRAM model copy holds read data for 1.5 periods of the run's `+period_ns`, so a run at
   another clock moves the window, and a capture of expired data that no output uses passes. The SRAM
   edge counts are checked by the project's own target on the workload run, not inside sign-off.
-- `make signoff-1.0` was not run on 1.6: no part in use carries the 1.0 layouts, and its last verdicts are
+- `make signoff-1.0` was not run on 1.6 or 1.7: no part in use carries the 1.0 layouts, and its last verdicts are
   those of release 1.4's run. The ECO script of 1.1's top and the metal-only change of 1.4 run at a2558d4
   and are no longer part of the build, CI or any release run.
 - Parts built from the derivative's metal layers of 1.3 would read code 0 and be taken for four-rule
@@ -205,7 +214,7 @@ the RTL without it; the partitions of 1.0, the 1.25 GHz grade, the derivative an
 global placement with their floorplan and scan checks, equivalence proofs and `--early`; the placed tops
 of 1.0, the grade and the derivative with their checks and `--early`; the four-state reset check, the
 scan shift simulation and the cases of every own check; the bench of 1.4 on the 1.3 RTL, which must
-fail; the revision's model copy cases and SRAM edge counts. A clean clone of 2dba179 passed `.ci/run` with an empty HOME under `env -i` with PATH=/usr/local/bin:/usr/bin:/bin in 542 s, beside the release runs of 1.6 (`runs/reports/ci_release-1.6.txt`).
+fail; the revision's model copy cases and SRAM edge counts. A clean clone of f5400f8 passed `.ci/run` with an empty HOME under `env -i` with PATH=/usr/local/bin:/usr/bin:/bin in 570 s, after the release runs of 1.7 (`runs/reports/ci_release-1.7.txt`).
 
 Main targets:
 
@@ -229,8 +238,9 @@ Main targets:
   `scan-shift xcheck`, `handoff`; `part-gds part-views part-check` for the three parts that build their
   own partition). `make eco-part eco-part-gds eco-part-views` makes the ECO partition of 1.1, and
   `make eco-top-gds eco-flat-timing eco-clock-report` call the top of 1.1's make.
-- `make repair-bench-sim repair-bench-unrepaired` run the bench of the repair in the simulator on the
-  repaired RTL of 1.1 and of the derivative, and its new runs on the RTL without the repair, which must
+- `make repair-bench-sim repair-bench-unrepaired` run the bench of the repairs of 1.6 and 1.7 in the
+  simulator on the repaired RTL of 1.1 and of the derivative, and their runs on the RTL without each
+  repair (and `ring_reset_clear` on a copy that acknowledges the ring side's reset value), which must
   fail.
 - `make grade-drop-in grade-drop-in-cases lp-drop-in` compare the grade's and the revision's partition
   abstract and top DEF with 1.1's.
