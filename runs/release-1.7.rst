@@ -19,10 +19,11 @@ in reset", so a read whose header was sampled at ring edge ``f + 2`` or ``f + 3`
 core was doing (*Feltre-SGC design review*, row 49):
 
 - at power-up, in each release order of the two resets, such a read returned the Gray registers' power-up
-  state (partition 0's count as 191, 222, 89 or 59 on different runs, with no lookup made);
+  state (in the bench's first power-up trial without the repair, word 2 was ``c8f44401``, counts of 1,
+  68, 244 and 200, with no lookup made);
 - with a ring reset during the clearing pass after a core reset, the ring reset cleared the ring side's
   acknowledge, the core stopped its pass with some bits set, and such a read returned a code that decodes
-  to a count never held (2 for a count of 170).
+  to a count never held (2 for a count of 170, in the bench's first such trial without the repair).
 
 The repair
 ----------
@@ -106,7 +107,7 @@ through three repeaters and an AND2 to ``u_spine0.response_parity_a``, all RVT. 
 named its four cells, and the new top no longer had ``rebuffer1433``: the final stage stopped. The final
 stage now takes the path as ``PIN:REGISTER`` (``TOP_BUDGET_SLVT_PATHS``) and gives SLVT twins to every RVT
 or LVT cell both in the pin's fan-out and in the register's fan-in: here ``rebuffer200``, ``rebuffer199``,
-``rebuffer970`` and ``_09580_``, the same four places. The port then meets its budget by 122.3 ps (hand-off
+``rebuffer970`` and ``_09580_``, the same four stages of the path as at 1.6. The port then meets its budget by 122.3 ps (hand-off
 budget check PASS). A missing register, a pin with no path to the register and a missing pin each stop the
 stage with their own message. At commit 2dba179 the list of 1.6's four names runs as it did.
 
@@ -167,6 +168,29 @@ The revision's partition power is 42.44 mW (goal 48.0), its block 174.5 mW as a 
 other copies alone 34.88, 31.89 and 30.64 mW, as at 1.6. Scan shift passes all nine chains and the
 four-state reset check passes on each part's RTL and netlists in the release runs. Top mutants: 100% drawn
 and 100% control in each top; partitions 100% and 95% (the known ``u_level1.hit_decode`` survivor).
+
+Runs that decided something
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+   * - the four new tops on the first form of the patch
+     - ``--only slack,electrical`` passed on each; the derivative's final stage stopped on a budget cell
+       name of 1.6 that no longer existed, and without the swap its top met every budget (worst +50.9 ps)
+   * - the bench's new runs on the first form
+     - ``ring_reset_clear`` failed in 2 to 5 of 148 trials at each clock (above); the patch took its
+       present form
+   * - the four new tops on the present patch
+     - ``--only slack,electrical`` passed on each; the derivative missed the budget of ``u_part0``'s
+       ``parity_error`` by 7.2 ps, and the budget repair by path met it by 122.3 ps
+   * - ``feltre_sgc_wildcard_ports`` at the release bars in the development build
+     - 29 checks passed, ``levels`` failed: the partition's sign-off in that build was older than the ECO
+       copy's ``sgc_write_cdc.sv``, which the partition's configuration lists
+   * - release clones of f5400f8, CI
+     - every sign-off run PASS, every own check and hand-off passed (below)
 
 Release run
 -----------
