@@ -106,14 +106,14 @@ passed in each.
 Flat timing is met in both modes at SS and FF in every part, TNS 0: func setup at SS +43.9, +28.5, +68.1
 and +72.3 ps, hold at FF +9.7, +10.8, +8.9 and +9.7 ps. Every partition port budget is met in every copy;
 the grade's worst is ``u_part1``'s ``parity_error`` at +5.4 ps. ``make signoff-grades`` took 6,542 s,
-``make signoff-lp`` 5,438 s and ``make signoff-derivative`` 1,928 s, each with exit 0. CI in a clean clone of f5400f8 with an empty HOME passed in 570 s. Details are
+``make signoff-lp`` 5,438 s and ``make signoff-derivative`` 1,928 s, each with exit 0. At the release bars
+(``--release``), run in each release clone after its make, partition before top, every configuration gives
+SIGNOFF PASS with the same figures. CI in a clean clone of f5400f8 with an empty HOME passed in 570 s. Details are
 in *Release 1.7, reads after a ring reset in every part in use* among the run records.
 
 Known to be open
 ~~~~~~~~~~~~~~~~
 
-- ``--release`` was not run on 1.7's configurations from the release clones (one run in the development
-  build stopped on its partition's older sign-off, see the run record).
 - The bench reaches the fault's window in a few trials of each sweep, at the clock phases that its
   sweep makes; no formal proof covers the crossing, and no run skews the counters' bits.
 - The clearing pass repeated for a count that moves during it is not reached from the ports.

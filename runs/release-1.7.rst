@@ -189,7 +189,7 @@ Runs that decided something
    * - ``feltre_sgc_wildcard_ports`` at the release bars in the development build
      - 29 checks passed, ``levels`` failed: the partition's sign-off in that build was older than the ECO
        copy's ``sgc_write_cdc.sv``, which the partition's configuration lists
-   * - release clones of f5400f8, CI
+   * - release clones of f5400f8, CI, and the release bars in the clones
      - every sign-off run PASS, every own check and hand-off passed (below)
 
 Release run
@@ -225,16 +225,35 @@ sign-off run of the development build at the release bars, below, which held the
      - 0
      - ``runs/reports/ci_release-1.7.txt``
 
-Every layout of the release clones equals the development build's byte for byte (DEF), the partitions'
-those of 1.6. The sign-off excerpts are ``runs/reports/signoff_*_release-1.7.txt``.
+Then, in each clone, every configuration at the release bars, one at a time under the lock, each partition
+before its top: ``signoff run signoff/NAME.toml --release -j 12``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Duration
+     - SIGNOFF line
+   * - ``sgc_partition_wildcard_ports``, ``feltre_sgc_wildcard_ports``
+     - 411 s, 813 s
+     - SIGNOFF PASS (30 checks), SIGNOFF PASS (30)
+   * - ``sgc_partition_1250``, ``feltre_sgc_1250``
+     - 331 s, 751 s
+     - SIGNOFF PASS (28), SIGNOFF PASS (30)
+   * - ``sgc_partition_r2``, ``feltre_sgc_r2``
+     - 397 s, 797 s
+     - SIGNOFF PASS (28), SIGNOFF PASS (30)
+   * - ``sgc_partition_lp``, ``feltre_sgc_lp``
+     - 397 s, 798 s
+     - SIGNOFF PASS (29), SIGNOFF PASS (30)
+
+Each figures line equals the release run's. Every layout of the release clones equals the development
+build's byte for byte (DEF), the partitions' those of 1.6. The sign-off excerpts are ``runs/reports/signoff_*_release-1.7.txt`` and, at the release bars,
+``runs/reports/signoff_*_release-1.7_release.txt``.
 
 Not run or not checked
 ----------------------
 
-- ``signoff run --release`` on the configurations of 1.7 from the release clones. In the development
-  build, ``feltre_sgc_wildcard_ports`` at the release bars passed 29 checks and failed ``levels``: that
-  build's sign-off of its partition predated the new sources, which the partition's configuration lists
-  (``sgc_write_cdc.sv`` among the ECO copy's RTL); the run was not repeated.
 - ``make signoff-1.0``: no part in use carries the 1.0 layouts.
 - A simulation with skewed arrival of the counters' bits; the one-bit check stands in, on the RTL.
 - A formal proof that no read is taken while a Gray register may change; the bench's sweeps stand in.

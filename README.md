@@ -80,8 +80,8 @@ Closed:
   the bench's new runs `power_up_reads` and `ring_reset_clear`, each seen to fail on the RTL without the
   patch and the second also on a copy that acknowledges the reset value, a new top for each part around its
   unchanged partition, the derivative's budget repair now found by its path, every own check and hand-off,
-  and sign-off of all eight configurations on the release commit (verdicts in the release notes, section
-  Release 1.7).
+  and sign-off of all eight configurations on the release commit, SIGNOFF PASS in the release runs and
+  again at the release bars with `--release` (verdicts in the release notes, section Release 1.7).
 - Release 1.6, the repair of the top's crossings in every part in use: the interface's core reset rules
   with the ring side's window in edges and the five gaps in the ring's write rules closed, design review
   rows 47 and 48, the RTL patch, the bench's new runs `reset_write` and `gray_steps`, each seen to fail
@@ -134,9 +134,7 @@ Closed:
 
 Open, and known limits of what was checked:
 
-- `--release` was not run on any configuration of 1.6 or 1.7 from a release clone. One run at the release
-  bars in the development build, on the top of 1.1, passed 29 checks and failed `levels`, since that
-  build's sign-off of the partition predated the new sources; it was not repeated.
+- `--release` was not run on any configuration of 1.6; 1.7 passed it on all eight.
 - The bench met the narrow window of the first form of the ring reset repair (which acknowledged the
   view's reset value) in 2 to 5 of the 148 trials of its first sweep; it reaches such windows only at the
   clock phases that its sweeps make, and no formal proof covers the crossing. The bench of 1.6's repair sees the lost second write only
