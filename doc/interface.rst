@@ -644,8 +644,8 @@ the ring side of the write handshake are reset at ring edges ``e + 2`` to
   their synchronizers afresh afterwards. A header with hop count 0 sampled at
   ring edge ``f + 2`` or ``f + 3`` is therefore refused in reset (status 3),
   read or write. From edge ``f + 4`` on the ring side sees the core's own
-  report, sampled from edge ``f + 2``: a frame is refused in reset while the
-  core reports itself in reset (section Core reset), and a write is refused
+  report, sampled from edge ``f + 2``: a frame is refused in reset while it
+  sees the core in reset (section Core reset), and a write is refused
   busy for as long as the core still finishes a write it took before the
   reset. So the acknowledge of an old write can never complete a new one, and
   a read never samples the parity error counters' Gray registers while the
