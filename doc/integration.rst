@@ -178,8 +178,9 @@ interface*, section Resets.
 - ``ring_rst_n`` must be low for at least one ``ring_clk`` edge and is not
   stretched. Lookups go on through it, and a write that the core has already
   copied is finished. The block refuses ring frames in reset in the first two
-  ring cycles after it, and then for as long as a core reset report is open,
-  and software retries them; a status read taken after it returns parity
+  ring cycles after it, and then while the ring side sees a core reset
+  report (*Feltre-SGC interface*, section Core reset), and software retries
+  them; a status read taken after it returns parity
   counts that the core held, 0 after power-up until lookups end with parity
   errors (parts of release 1.7; see Release 1.7).
 
@@ -756,7 +757,8 @@ in each top's build folder gives the order).
 For software, after every ring reset, power-up included, the ring side refuses
 a frame whose header arrives at ring edge ``f + 2`` or ``f + 3`` in reset
 (status 3), a read or a write (a write there was refused busy before), and
-then refuses frames in reset for as long as a core reset report is open. A
+then refuses frames in reset while the ring side sees a core reset report
+(*Feltre-SGC interface*, section Core reset). A
 status read that it takes returns parity counts that the core held: 0 after
 power-up until lookups end with parity errors, and around a core reset the
 counts from before it or those made since it (*Feltre-SGC interface*,

@@ -784,7 +784,7 @@ Crossings
    * - core in reset (the core's reset report)
      - ``clk``
      - ``ring_clk``
-     - two-flop synchronizer, reset to not in reset
+     - two-flop synchronizer, reset to in reset
    * - acknowledge of the core's reset report
      - ``ring_clk``
      - ``clk``
