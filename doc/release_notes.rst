@@ -33,6 +33,10 @@ What is new
   reset (*Feltre-SGC integration notes*, section Release 1.7).
 - The interface's drop rule and performed-write rule around a core reset name ``s + 2`` and ``s + 3`` where
   the ring side's sample resolves late, so they agree.
+- The interface's table of crossings gives the reset value of the ring side's view of the core's reset
+  report as "in reset", as its section Ring reset and the design have it, and the integration notes say
+  that after a ring reset frames are refused in reset while the ring side sees a core reset report, in the
+  interface's terms (documents only, after the release commit; no design or layout input changed).
 - The bench has two new runs, ``power_up_reads`` and ``ring_reset_clear``, each failing on the RTL without
   the repair; ``ring_reset`` and ``ring_reset_ack`` play them.
 - The budget repair of the derivative's top takes the port's path (partition pin and register) and finds
