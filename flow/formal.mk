@@ -41,3 +41,91 @@ reset-proof: reset-proof-tools
 	  || { tail -n 20 $(FORMAL_OUT)/reset_runs_bad.log; echo "reset-proof: reset_runs_bad should fail"; exit 1; }
 	@echo "reset-proof: reset_runs_bad FAIL as expected in $$(tail -n 1 $(FORMAL_OUT)/reset_runs_bad.time) s," \
 	  "trace in $(FORMAL_OUT)/reset_runs_bad/engine_0/trace.vcd"
+
+# STATUS READS ACROSS RING AND CORE RESETS
+# Two proofs on each repaired RTL set of the repair bench (1.1's, which the 1.25 GHz grade and the
+# low-power revision share, and the derivative's with the rules-per-leaf code): counters_held on the
+# core side alone, ring_reset_reads across both clocks with the counters cut off; they share the state
+# of counters_dirty. Each proof's cover task must reach every cover statement. ring_reset_reads must
+# fail on the RTL without rtl_ring_reset.patch, on the repaired RTL with must_fail_ring_reset_ack.diff,
+# and with a ring clock faster than the interface's (task fast_ring); counters_held must fail with
+# must_fail_settled.diff (below). Only a FAIL of sby (exit code 2) with a counterexample trace is
+# accepted there, because a time-out or an error gives another code.
+# Each run has a folder of its own, where rtl links to the RTL set and tests to the repository's tests.
+RING_PROOF_OUT := $(FORMAL_OUT)/ring_reset
+RING_PROOF_TIMEOUT_S := 900
+RING_PROOF_SETS := wildcard_ports rule_count
+RING_PROOF_HELD_TASKS := prove_p0 prove_p1 prove_p2 prove_p3 cover
+RING_PROOF_READS_TASKS := prove cover
+
+ring_proof_rtl_good = $(REPAIR_BENCH_DIR)/$(1)/src/rtl
+ring_proof_rtl_unrepaired = $(REPAIR_BENCH_RING_UNREPAIRED)/$(1)/rtl
+ring_proof_rtl_ack = $(REPAIR_BENCH_ACK_RTL)/$(1)/rtl
+
+# $(call ring_proof_run,RUN_DIR,RTL_DIR,SBY_BASE,TASK): runs one task in RUN_DIR/SBY_BASE_TASK and returns
+# sby's exit code.
+ring_proof_run = rm -rf $(1)/$(3)_$(4) && mkdir -p $(1) && ln -sfn $(abspath $(2)) $(1)/rtl \
+  && ln -sfn $(abspath tests) $(1)/tests && cd $(1) && /usr/bin/time -f %e -o $(3)_$(4).time \
+  timeout $(RING_PROOF_TIMEOUT_S) sby -f -d $(3)_$(4) tests/formal/ring_reset/$(3).sby $(4) > $(3)_$(4).log 2>&1
+
+# $(call ring_proof_pass_rule,SET,SBY_BASE,TASK)
+define ring_proof_pass_rule
+ring-reset-proof-$(1)-$(2)-$(3): ring-reset-proof-sources
+	@( $$(call ring_proof_run,$(RING_PROOF_OUT)/$(1),$(call ring_proof_rtl_good,$(1)),$(2),$(3)) ) \
+	  || { tail -n 20 $(RING_PROOF_OUT)/$(1)/$(2)_$(3).log; echo "ring-reset-proof: $(1) $(2) $(3) did not pass"; exit 1; }
+	@grep -q '^PASS' $(RING_PROOF_OUT)/$(1)/$(2)_$(3)/status \
+	  || { tail -n 20 $(RING_PROOF_OUT)/$(1)/$(2)_$(3).log; echo "ring-reset-proof: $(1) $(2) $(3) did not pass"; exit 1; }
+	@echo "ring-reset-proof: $(1) $(2) $(3) PASS in $$$$(tail -n 1 $(RING_PROOF_OUT)/$(1)/$(2)_$(3).time) s"
+RING_PROOF_TARGETS += ring-reset-proof-$(1)-$(2)-$(3)
+endef
+
+# $(call ring_proof_fail_rule,NAME,RTL_DIR,SBY_BASE,TASK)
+define ring_proof_fail_rule
+ring-reset-proof-$(1)-$(3)-$(4): ring-reset-proof-sources
+	@status=0; \
+	( $$(call ring_proof_run,$(RING_PROOF_OUT)/$(1),$(2),$(3),$(4)) ) || status=$$$$?; \
+	[ $$$$status -eq 2 ] \
+	  && grep -q '^FAIL' $(RING_PROOF_OUT)/$(1)/$(3)_$(4)/status \
+	  && [ -s $(RING_PROOF_OUT)/$(1)/$(3)_$(4)/engine_0/trace.vcd ] \
+	  || { tail -n 20 $(RING_PROOF_OUT)/$(1)/$(3)_$(4).log; \
+	       echo "ring-reset-proof: $(1) $(3) $(4) should fail"; exit 1; }
+	@echo "ring-reset-proof: $(1) $(3) $(4) FAIL as expected in" \
+	  "$$$$(tail -n 1 $(RING_PROOF_OUT)/$(1)/$(3)_$(4).time) s," \
+	  "trace in $(RING_PROOF_OUT)/$(1)/$(3)_$(4)/engine_0/trace.vcd"
+RING_PROOF_TARGETS += ring-reset-proof-$(1)-$(3)-$(4)
+endef
+
+# counters_held must fail on a copy of the repaired RTL whose clearing pass ends without comparing the Gray
+# registers with the counts (must_fail_settled.diff, never applied to the design).
+RING_PROOF_SETTLED_DIFF := tests/formal/ring_reset/must_fail_settled.diff
+ring_proof_rtl_settled = $(RING_PROOF_OUT)/settled_rtl/$(1)/rtl
+
+$(RING_PROOF_OUT)/settled_rtl/%/patched: $(REPAIR_BENCH_DIR)/patched $(RING_PROOF_SETTLED_DIFF)
+	rm -rf $(RING_PROOF_OUT)/settled_rtl/$*
+	mkdir -p $(RING_PROOF_OUT)/settled_rtl/$*
+	cp -r $(call ring_proof_rtl_good,$*) $(RING_PROOF_OUT)/settled_rtl/$*/
+	patch -p1 --no-backup-if-mismatch -s -d $(RING_PROOF_OUT)/settled_rtl/$* < $(RING_PROOF_SETTLED_DIFF)
+	touch $@
+
+RING_PROOF_TARGETS :=
+$(foreach set,$(RING_PROOF_SETS), \
+  $(foreach task,$(RING_PROOF_HELD_TASKS),$(eval $(call ring_proof_pass_rule,$(set),counters_held,$(task)))) \
+  $(foreach task,$(RING_PROOF_READS_TASKS),$(eval $(call ring_proof_pass_rule,$(set),ring_reset_reads,$(task)))) \
+  $(eval $(call ring_proof_fail_rule,$(set),$(call ring_proof_rtl_good,$(set)),ring_reset_reads,fast_ring)) \
+  $(eval $(call ring_proof_fail_rule,unrepaired_$(set),$(call ring_proof_rtl_unrepaired,$(set)),ring_reset_reads,prove)) \
+  $(eval $(call ring_proof_fail_rule,ack_$(set),$(call ring_proof_rtl_ack,$(set)),ring_reset_reads,prove)) \
+  $(eval $(call ring_proof_fail_rule,settled_$(set),$(call ring_proof_rtl_settled,$(set)),counters_held,prove_p0)) \
+  $(eval ring-reset-proof-settled_$(set)-counters_held-prove_p0: $(RING_PROOF_OUT)/settled_rtl/$(set)/patched))
+
+.PHONY: ring-reset-proof ring-reset-proof-sources ring-reset-proof-tools $(RING_PROOF_TARGETS)
+
+# The proofs take the property directed reachability engine of yosys-abc.
+ring-reset-proof-tools:
+	@for tool in $(FORMAL_TOOLS) yosys-abc; do \
+	  command -v $$tool > /dev/null || { echo "ring-reset-proof: $$tool is not on PATH"; exit 1; }; \
+	done
+
+ring-reset-proof-sources: ring-reset-proof-tools $(REPAIR_BENCH_DIR)/patched
+
+ring-reset-proof: $(RING_PROOF_TARGETS)
+	@echo "ring-reset-proof: $(words $(RING_PROOF_TARGETS)) runs as expected"
