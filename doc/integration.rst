@@ -79,6 +79,18 @@ There are two clocks, asynchronous to each other.
   pipeline and all four partitions.
 - ``ring_clk`` (5.0 ns, 200 MHz) runs the ring ports and the ring node only.
 
+Every status read taken after a ring reset returns counts the core held
+(*Feltre-SGC interface*, section Ring reset) for ``ring_clk`` rising edges at
+least five core cycles apart, in any phase to ``clk``, as ``make
+ring-reset-proof`` proves; the 5.0 ns period gives 5.6 core cycles at
+1.125 GHz and 6.25 at 1.25 GHz. With rising edges three core cycles apart
+the proof fails: the core may still end a reset report on the ring side's
+acknowledge for about three core cycles after a ring reset has dropped it,
+the ring side can then take a late sample of the ended report for the
+acknowledge of the next one, and a read takes a half-cleared count. A
+``ring_clk`` period under 4.44 ns (4.0 ns for the 1.25 GHz grade) is outside
+what was proved.
+
 ``clk`` enters on the bottom edge at x 222.828 um, on the M5 track next to
 the spine's centre line (x 222.808 um). A root buffer sits beside the pin, and
 the block's own trunk and trees reach every flop and SRAM clock pin, so the

@@ -39,6 +39,12 @@ What is new
   interface's terms (documents only, after the release commit; no design or layout input changed).
 - The bench has two new runs, ``power_up_reads`` and ``ring_reset_clear``, each failing on the RTL without
   the repair; ``ring_reset`` and ``ring_reset_ack`` play them.
+- A proof of status reads across ring and core resets, on the RTL of every part (``make ring-reset-proof``,
+  in CI; commit d9d64e4, after the release commit, no design or layout input changed): every read the ring
+  node takes after the power-up ring reset samples Gray registers that hold counts the core held, at every
+  phase of the two clocks with ring rising edges at least five core cycles apart. It fails on the RTL
+  without the repair and on its first form, and with ring edges three core cycles apart, which the
+  integration notes now exclude (section Clocks).
 - The budget repair of the derivative's top takes the port's path (partition pin and register) and finds
   its cells in the netlist, no longer a list of cell names, which changed with the new top.
 
@@ -119,8 +125,13 @@ Known to be open
 ~~~~~~~~~~~~~~~~
 
 - The bench reaches the fault's window in a few trials of each sweep, at the clock phases that its
-  sweep makes; no formal proof covers the crossing, and no run skews the counters' bits.
-- The clearing pass repeated for a count that moves during it is not reached from the ports.
+  sweep makes; the proof covers status reads at every phase, but no proof covers writes across the
+  resets, and no simulation skews the counters' bits (the proof lets each bit's synchronizer take a change
+  up to half a core cycle late).
+- The proof holds for ring rising edges at least five core cycles apart and on the RTL only; with edges
+  three core cycles apart a read can take a half-cleared count.
+- The clearing pass repeated for a count that moves during it is not reached from the ports in any
+  bench run; the proof's core side reaches it.
 - At power-up the core's report is known only once the ring reset has reached the core (ten ring cycles of
   both resets, as the integration notes ask).
 - Earlier open items stand (release 1.5's block power is a bound, SRAM figures are estimates, DRC sampled).

@@ -260,3 +260,13 @@ has not run.
      - 0
      - 0 on the sampled windows
      - tops 1,555.0, 1,566.5, 1,558.1, 1,518.6
+   * - :doc:`ring-reset-proof`
+     - d9d64e4
+     - the tops' RTL of 1.1 and of the derivative (ring side, write handshake, write control)
+     - unbounded proofs of status reads across ring and core resets, with covers and must-fail runs
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized

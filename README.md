@@ -73,6 +73,12 @@ paths, power and IR drop rest on a typical-only SRAM model and are estimates. Th
 
 Closed:
 
+- Status reads across ring and core resets, proved for the RTL of 1.1 (which the grade and the revision
+  share) and of the derivative by `make ring-reset-proof`, in CI since d9d64e4: every read the ring node
+  takes after the power-up ring reset samples Gray registers that hold counts the core held, for every
+  phase of the two clocks with ring rising edges at least five core cycles apart. The proof fails on the
+  RTL without release 1.7's repair, on its first form, and with ring edges three core cycles apart
+  (*Status reads across resets, proof* among the run records).
 - Release 1.7, the repair of the status read after a ring reset in every part in use: the interface's ring
   reset rules (headers at ring edges `f + 2` and `f + 3` refused in reset, no acknowledge of the view's
   reset value, every read taken returns counts the core held) and the agreeing drop and performed-write
@@ -137,13 +143,22 @@ Open, and known limits of what was checked:
 - `--release` was not run on any configuration of 1.6; 1.7 passed it on all eight.
 - The bench met the narrow window of the first form of the ring reset repair (which acknowledged the
   view's reset value) in 2 to 5 of the 148 trials of its first sweep; it reaches such windows only at the
-  clock phases that its sweeps make, and no formal proof covers the crossing. The bench of 1.6's repair sees the lost second write only
+  clock phases that its sweeps make. `make ring-reset-proof` covers status reads at every phase, but no
+  proof covers writes across the resets. The bench of 1.6's repair sees the lost second write only
   through its rule that no write is taken while an earlier one is unacknowledged (one sticky bit serves
   both writes); the core's waiting for the ring side's acknowledge to fall decides nothing in a zero-delay
   simulation, and the clearing pass repeated for a count that moves during it can't be reached from the
-  ports. The check that no edge changes more than one bit of a Gray register is bound into the RTL runs of
-  `make repair-bench-sim` alone; sign-off's crossing check reads the structure only, and no run with skewed
-  arrival of the counters' bits was made.
+  ports (the proof's core side, with free parity errors, reaches it). The check that no edge changes more
+  than one bit of a Gray register is bound into the RTL runs of `make repair-bench-sim` and, outside a
+  clearing pass, proved by `make ring-reset-proof`; sign-off's crossing check reads the structure only. No
+  simulation with skewed arrival of the counters' bits was made; the proof lets each bit's synchronizer
+  take a change up to half a core cycle late, bit by bit, and no more.
+- The proof of status reads holds for ring rising edges at least five core cycles apart (the interface's
+  5.0 ns gives 5.6 at 1.125 GHz and 6.25 at 1.25 GHz), with both reset pins low for ten ring edges at
+  power-up, on the RTL, not the netlist. With ring edges three core cycles apart it fails: after a ring
+  reset near the end of a clearing pass, the ring side can take a late sample of the ended report for the
+  acknowledge of the next one, and a read takes a half-cleared count. The integration notes, section
+  Clocks, give the bound.
 - At power-up the core's reset report is known only once the ring side's reset has reached the core, as
   the integration notes' ten ring cycles of both resets ensure; a four-state run whose core reset ends
   sooner keeps the report unknown.
@@ -192,7 +207,7 @@ Open, and known limits of what was checked:
 The project needs the `signoff` command, which is its sign-off and is not part of this repository,
 and the synthesis, place-and-route, simulation and equivalence tools listed with their versions and
 steps in [`tools/`](tools/README.rst). It also uses make, patch, Python 3 with pytest, Verilator,
-OpenROAD with its Python, OpenSTA, KLayout with its Python module, SymbiYosys with Yices, and the ASAP7 platform of
+OpenROAD with its Python, OpenSTA, KLayout with its Python module, SymbiYosys with Yosys, its ABC and Yices, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`). `build/` may be a link to a cache
 folder.
 
@@ -208,7 +223,7 @@ coverage and mutants once on each distinct RTL set in use (the repaired top of 1
 the revision share, 1.1's partition, the derivative's partition, the derivative's repaired top with the
 rules-per-leaf code, and the revision's partition with its SRAM model copy), and design, bench and
 mutants on the 1.0 partition; the repair's bench runs on the repaired RTL and, failing as they must, on
-the RTL without it; the partitions of 1.0, the 1.25 GHz grade, the derivative and the revision through
+the RTL without it, and the proofs of status reads across resets with their must-fail runs; the partitions of 1.0, the 1.25 GHz grade, the derivative and the revision through
 global placement with their floorplan and scan checks, equivalence proofs and `--early`; the placed tops
 of 1.0, the grade and the derivative with their checks and `--early`; the four-state reset check, the
 scan shift simulation and the cases of every own check; the bench of 1.4 on the 1.3 RTL, which must
@@ -249,6 +264,10 @@ Main targets:
 - `make signoff-1.0` signs off the 1.0 configurations on the 1.0 layouts (`make part-gds part-views top-gds`).
 - `make scan-shift xcheck reset-proof` run the scan shift simulation, the four-state reset check and the
   reset-length proof.
+- `make ring-reset-proof` runs the proofs of status reads across ring and core resets on the repaired RTL
+  of 1.1 and of the derivative, with their cover tasks, and the runs that must fail: on the RTL without
+  release 1.7's repair, on its first form, with ring edges three core cycles apart, and on a copy whose
+  clearing pass ends without comparing the codes.
 - At commit a2558d4, `make eco-top` made the top of 1.1 as an ECO of 1.0's (`eco/wildcard_ports/top_eco.tcl`)
   and `make rule-count-top` the metal-only change of 1.4 on the derivative's top (`eco/rule_count`); both
   stay in the tree and are no longer part of the build.
