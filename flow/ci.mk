@@ -59,10 +59,11 @@ ci-bench-rule-count: rule-count-sources
 	  -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_$(DERIVATIVE)
 	$(MAKE) rule-count-bench-1.3
 
-# The repair bench and the proofs of status reads across resets share the repair bench's sources, so one
-# make makes them once.
+# The repair bench and the proofs of reads and writes across resets share the repair bench's sources, so
+# one make makes them once. The write proof's reach tasks and must-fail runs are left to make
+# ring-reset-proof (minutes each).
 ci-repair-bench: eco-sources rule-count-sources
-	$(MAKE) repair-bench-sim repair-bench-unrepaired ring-reset-proof
+	$(MAKE) repair-bench-sim repair-bench-unrepaired ring-reset-proof-ci
 
 ci-lock: eco-sources derivative-sources lp-sources
 	signoff run signoff/feltre_sgc_$(LP).toml --only lock -j $(CI_THREADS) --out $(CI_OUT)/feltre_sgc_$(LP).lock

@@ -42,21 +42,38 @@ reset-proof: reset-proof-tools
 	@echo "reset-proof: reset_runs_bad FAIL as expected in $$(tail -n 1 $(FORMAL_OUT)/reset_runs_bad.time) s," \
 	  "trace in $(FORMAL_OUT)/reset_runs_bad/engine_0/trace.vcd"
 
-# STATUS READS ACROSS RING AND CORE RESETS
-# Two proofs on each repaired RTL set of the repair bench (1.1's, which the 1.25 GHz grade and the
+# STATUS READS AND WRITES ACROSS RING AND CORE RESETS
+# Three proofs on each repaired RTL set of the repair bench (1.1's, which the 1.25 GHz grade and the
 # low-power revision share, and the derivative's with the rules-per-leaf code): counters_held on the
-# core side alone, ring_reset_reads across both clocks with the counters cut off; they share the state
-# of counters_dirty. Each proof's cover task must reach every cover statement. ring_reset_reads must
-# fail on the RTL without rtl_ring_reset.patch, on the repaired RTL with must_fail_ring_reset_ack.diff,
-# and with a ring clock faster than the interface's (task fast_ring); counters_held must fail with
-# must_fail_settled.diff (below). Only a FAIL of sby (exit code 2) with a counterexample trace is
-# accepted there, because a time-out or an error gives another code.
-# Each run has a folder of its own, where rtl links to the RTL set and tests to the repository's tests.
+# core side alone, ring_reset_reads and ring_reset_writes across both clocks with the counters cut off;
+# the first two share the state of counters_dirty. The cover tasks of the first two must reach every
+# cover statement; ring_reset_writes shows its conditions reached by tasks that must fail with a trace.
+# ring_reset_reads must fail on the RTL without rtl_ring_reset.patch, on the repaired RTL with
+# must_fail_ring_reset_ack.diff, and with a ring clock faster than the interface's (task fast_ring).
+# Each proof must also fail on copies of the repaired RTL with one of its must-fail diffs (below), never
+# applied to the design. Only a FAIL of sby (exit code 2) with a counterexample trace is accepted there,
+# because a time-out or an error gives another code. Each run has a folder of its own, where rtl links to
+# the RTL set and tests to the repository's tests.
 RING_PROOF_OUT := $(FORMAL_OUT)/ring_reset
-RING_PROOF_TIMEOUT_S := 900
+RING_PROOF_TIMEOUT_S := 1800
 RING_PROOF_SETS := wildcard_ports rule_count
 RING_PROOF_HELD_TASKS := prove_p0 prove_p1 prove_p2 prove_p3 cover
 RING_PROOF_READS_TASKS := prove cover
+RING_PROOF_WRITES_TASKS := prove
+# ring_reset_writes shows that its checks' conditions are reached by tasks that must fail (see its harness).
+# These tasks and its must-fail runs take minutes each, so they run on 1.1's RTL set alone, whose write
+# path (below) equals the derivative's file by file, as ring-reset-proof-write-path checks; the ring nodes
+# differ in word 1 of a status read alone.
+RING_PROOF_WRITES_REACH := reach_take reach_drop reach_drop_taken
+RING_PROOF_WRITES_SET := wildcard_ports
+RING_PROOF_WRITE_PATH := sgc_write_cdc.sv sgc_write_ctrl.sv sgc_core_reset.sv sgc_sync.sv sgc_clock_gate.sv
+
+# Must-fail diffs as NAME:PROOF:TASK, each in tests/formal/ring_reset/must_fail_NAME.diff:
+# settled, a clearing pass that ends without comparing the Gray registers with the counts;
+# take_ack, a core that takes a write while it still sees the acknowledge of its reset report;
+# take_busy, a core that takes a write while it is busy with one.
+RING_PROOF_MUST_FAIL := settled:counters_held:prove_p0
+RING_PROOF_WRITES_MUST_FAIL := take_ack:ring_reset_writes:prove take_busy:ring_reset_writes:prove
 
 ring_proof_rtl_good = $(REPAIR_BENCH_DIR)/$(1)/src/rtl
 ring_proof_rtl_unrepaired = $(REPAIR_BENCH_RING_UNREPAIRED)/$(1)/rtl
@@ -95,29 +112,44 @@ ring-reset-proof-$(1)-$(3)-$(4): ring-reset-proof-sources
 RING_PROOF_TARGETS += ring-reset-proof-$(1)-$(3)-$(4)
 endef
 
-# counters_held must fail on a copy of the repaired RTL whose clearing pass ends without comparing the Gray
-# registers with the counts (must_fail_settled.diff, never applied to the design).
-RING_PROOF_SETTLED_DIFF := tests/formal/ring_reset/must_fail_settled.diff
-ring_proof_rtl_settled = $(RING_PROOF_OUT)/settled_rtl/$(1)/rtl
+# $(call ring_proof_rtl_mutant,NAME,SET): a copy of the repaired RTL set with must_fail_NAME.diff.
+ring_proof_rtl_mutant = $(RING_PROOF_OUT)/must_fail_rtl/$(1)/$(2)/rtl
 
-$(RING_PROOF_OUT)/settled_rtl/%/patched: $(REPAIR_BENCH_DIR)/patched $(RING_PROOF_SETTLED_DIFF)
-	rm -rf $(RING_PROOF_OUT)/settled_rtl/$*
-	mkdir -p $(RING_PROOF_OUT)/settled_rtl/$*
-	cp -r $(call ring_proof_rtl_good,$*) $(RING_PROOF_OUT)/settled_rtl/$*/
-	patch -p1 --no-backup-if-mismatch -s -d $(RING_PROOF_OUT)/settled_rtl/$* < $(RING_PROOF_SETTLED_DIFF)
+$(RING_PROOF_OUT)/must_fail_rtl/%/patched: $(REPAIR_BENCH_DIR)/patched $(wildcard tests/formal/ring_reset/must_fail_*.diff)
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)
+	cp -r $(call ring_proof_rtl_good,$(notdir $*)) $(@D)/
+	patch -p1 --no-backup-if-mismatch -s -d $(@D) < tests/formal/ring_reset/must_fail_$(patsubst %/,%,$(dir $*)).diff
 	touch $@
+
+# $(call ring_proof_must_fail_rules,NAME:PROOF:TASK,SET)
+define ring_proof_must_fail_rules
+$(eval rp_name := $(word 1,$(subst :, ,$(1))))
+$(eval rp_proof := $(word 2,$(subst :, ,$(1))))
+$(eval rp_task := $(word 3,$(subst :, ,$(1))))
+$(eval $(call ring_proof_fail_rule,$(rp_name)_$(2),$(call ring_proof_rtl_mutant,$(rp_name),$(2)),$(rp_proof),$(rp_task)))
+$(eval ring-reset-proof-$(rp_name)_$(2)-$(rp_proof)-$(rp_task): $(RING_PROOF_OUT)/must_fail_rtl/$(rp_name)/$(2)/patched)
+endef
 
 RING_PROOF_TARGETS :=
 $(foreach set,$(RING_PROOF_SETS), \
   $(foreach task,$(RING_PROOF_HELD_TASKS),$(eval $(call ring_proof_pass_rule,$(set),counters_held,$(task)))) \
   $(foreach task,$(RING_PROOF_READS_TASKS),$(eval $(call ring_proof_pass_rule,$(set),ring_reset_reads,$(task)))) \
+  $(foreach task,$(RING_PROOF_WRITES_TASKS),$(eval $(call ring_proof_pass_rule,$(set),ring_reset_writes,$(task)))) \
   $(eval $(call ring_proof_fail_rule,$(set),$(call ring_proof_rtl_good,$(set)),ring_reset_reads,fast_ring)) \
   $(eval $(call ring_proof_fail_rule,unrepaired_$(set),$(call ring_proof_rtl_unrepaired,$(set)),ring_reset_reads,prove)) \
   $(eval $(call ring_proof_fail_rule,ack_$(set),$(call ring_proof_rtl_ack,$(set)),ring_reset_reads,prove)) \
-  $(eval $(call ring_proof_fail_rule,settled_$(set),$(call ring_proof_rtl_settled,$(set)),counters_held,prove_p0)) \
-  $(eval ring-reset-proof-settled_$(set)-counters_held-prove_p0: $(RING_PROOF_OUT)/settled_rtl/$(set)/patched))
+  $(foreach case,$(RING_PROOF_MUST_FAIL),$(call ring_proof_must_fail_rules,$(case),$(set))))
 
-.PHONY: ring-reset-proof ring-reset-proof-sources ring-reset-proof-tools $(RING_PROOF_TARGETS)
+# The runs that CI makes: all but the write proof's reach tasks and must-fail runs.
+RING_PROOF_CI_TARGETS := $(RING_PROOF_TARGETS) ring-reset-proof-write-path
+
+$(foreach task,$(RING_PROOF_WRITES_REACH), \
+  $(eval $(call ring_proof_fail_rule,$(RING_PROOF_WRITES_SET),$(call ring_proof_rtl_good,$(RING_PROOF_WRITES_SET)),ring_reset_writes,$(task))))
+$(foreach case,$(RING_PROOF_WRITES_MUST_FAIL),$(call ring_proof_must_fail_rules,$(case),$(RING_PROOF_WRITES_SET)))
+
+.PHONY: ring-reset-proof ring-reset-proof-ci ring-reset-proof-sources ring-reset-proof-tools \
+  ring-reset-proof-write-path $(RING_PROOF_TARGETS)
 
 # The proofs take the property directed reachability engine of yosys-abc.
 ring-reset-proof-tools:
@@ -127,5 +159,15 @@ ring-reset-proof-tools:
 
 ring-reset-proof-sources: ring-reset-proof-tools $(REPAIR_BENCH_DIR)/patched
 
-ring-reset-proof: $(RING_PROOF_TARGETS)
+ring-reset-proof-write-path: ring-reset-proof-sources
+	@for file in $(RING_PROOF_WRITE_PATH); do \
+	  cmp $(call ring_proof_rtl_good,wildcard_ports)/$$file $(call ring_proof_rtl_good,rule_count)/$$file \
+	    || { echo "ring-reset-proof: $$file differs between the RTL sets"; exit 1; }; \
+	done
+	@echo "ring-reset-proof: the write path is the same file by file in both RTL sets"
+
+ring-reset-proof: $(RING_PROOF_TARGETS) ring-reset-proof-write-path
 	@echo "ring-reset-proof: $(words $(RING_PROOF_TARGETS)) runs as expected"
+
+ring-reset-proof-ci: $(RING_PROOF_CI_TARGETS)
+	@echo "ring-reset-proof-ci: $(words $(RING_PROOF_CI_TARGETS)) runs as expected"
