@@ -39,12 +39,13 @@ What is new
   interface's terms (documents only, after the release commit; no design or layout input changed).
 - The bench has two new runs, ``power_up_reads`` and ``ring_reset_clear``, each failing on the RTL without
   the repair; ``ring_reset`` and ``ring_reset_ack`` play them.
-- A proof of status reads across ring and core resets, on the RTL of every part (``make ring-reset-proof``,
-  in CI; commit d9d64e4, after the release commit, no design or layout input changed): every read the ring
-  node takes after the power-up ring reset samples Gray registers that hold counts the core held, at every
-  phase of the two clocks with ring rising edges at least five core cycles apart. It fails on the RTL
-  without the repair and on its first form, and with ring edges three core cycles apart, which the
-  integration notes now exclude (section Clocks).
+- Proofs of status reads and writes across ring and core resets, on the RTL of every part (``make
+  ring-reset-proof``, in CI; commits d9d64e4 and f7f07b0, after the release commit, no design or layout
+  input changed): every read the ring node takes after the power-up ring reset samples Gray registers that
+  hold counts the core held, and the core never takes a dropped write request or one request twice, at
+  every phase of the two clocks with ring rising edges at least five core cycles apart. The read proof
+  fails on the RTL without the repair and on its first form, and with ring edges three core cycles apart,
+  which the integration notes now exclude (section Clocks).
 - The budget repair of the derivative's top takes the port's path (partition pin and register) and finds
   its cells in the netlist, no longer a list of cell names, which changed with the new top.
 
@@ -125,10 +126,10 @@ Known to be open
 ~~~~~~~~~~~~~~~~
 
 - The bench reaches the fault's window in a few trials of each sweep, at the clock phases that its
-  sweep makes; the proof covers status reads at every phase, but no proof covers writes across the
-  resets, and no simulation skews the counters' bits (the proof lets each bit's synchronizer take a change
-  up to half a core cycle late).
-- The proof holds for ring rising edges at least five core cycles apart and on the RTL only; with edges
+  sweep makes; the proofs cover status reads and the taking and dropping of writes at every phase, but
+  not whether a taken write reaches its table, and no simulation skews the counters' bits (the proofs let
+  each bit's synchronizer take a change up to half a core cycle late).
+- The proofs hold for ring rising edges at least five core cycles apart and on the RTL only; with edges
   three core cycles apart a read can take a half-cleared count.
 - The clearing pass repeated for a count that moves during it is not reached from the ports in any
   bench run; the proof's core side reaches it.

@@ -261,9 +261,9 @@ has not run.
      - 0 on the sampled windows
      - tops 1,555.0, 1,566.5, 1,558.1, 1,518.6
    * - :doc:`ring-reset-proof`
-     - d9d64e4
+     - d9d64e4 (reads), f7f07b0 (writes)
      - the tops' RTL of 1.1 and of the derivative (ring side, write handshake, write control)
-     - unbounded proofs of status reads across ring and core resets, with covers and must-fail runs
+     - unbounded proofs of status reads and writes across ring and core resets, with covers, reach tasks and must-fail runs
      - not timed
      - not timed
      - not timed

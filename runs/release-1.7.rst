@@ -257,5 +257,5 @@ Not run or not checked
 - ``make signoff-1.0``: no part in use carries the 1.0 layouts.
 - A simulation with skewed arrival of the counters' bits; the one-bit check stands in, on the RTL.
 - A formal proof that no read is taken while a Gray register may change; the bench's sweeps stand in.
-  (Commit d9d64e4 added one after the release: *Status reads across resets, proof* among the run records.)
+  (Commit d9d64e4 added one after the release: *Reads and writes across resets, proofs* among the run records.)
 - The repeated clearing pass, for a count that moves during the pass, in any bench run.

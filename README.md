@@ -73,12 +73,15 @@ paths, power and IR drop rest on a typical-only SRAM model and are estimates. Th
 
 Closed:
 
-- Status reads across ring and core resets, proved for the RTL of 1.1 (which the grade and the revision
-  share) and of the derivative by `make ring-reset-proof`, in CI since d9d64e4: every read the ring node
-  takes after the power-up ring reset samples Gray registers that hold counts the core held, for every
-  phase of the two clocks with ring rising edges at least five core cycles apart. The proof fails on the
-  RTL without release 1.7's repair, on its first form, and with ring edges three core cycles apart
-  (*Status reads across resets, proof* among the run records).
+- Status reads and writes across ring and core resets, proved for the RTL of 1.1 (which the grade and
+  the revision share) and of the derivative by `make ring-reset-proof`, in CI since d9d64e4 (reads) and
+  f7f07b0 (writes): every read the ring node takes after the power-up ring reset samples Gray registers
+  that hold counts the core held, the core never takes a dropped write request or one request twice,
+  takes none after a core reset before it has seen the acknowledge of its report fall, and a taken
+  request is dropped only for a later core reset, for every phase of the two clocks with ring rising
+  edges at least five core cycles apart. The read proof fails on the RTL without release 1.7's repair,
+  on its first form, and with ring edges three core cycles apart; each check was seen to fail on a bad
+  copy (*Reads and writes across resets, proofs* among the run records).
 - Release 1.7, the repair of the status read after a ring reset in every part in use: the interface's ring
   reset rules (headers at ring edges `f + 2` and `f + 3` refused in reset, no acknowledge of the view's
   reset value, every read taken returns counts the core held) and the agreeing drop and performed-write
@@ -143,8 +146,9 @@ Open, and known limits of what was checked:
 - `--release` was not run on any configuration of 1.6; 1.7 passed it on all eight.
 - The bench met the narrow window of the first form of the ring reset repair (which acknowledged the
   view's reset value) in 2 to 5 of the 148 trials of its first sweep; it reaches such windows only at the
-  clock phases that its sweeps make. `make ring-reset-proof` covers status reads at every phase, but no
-  proof covers writes across the resets. The bench of 1.6's repair sees the lost second write only
+  clock phases that its sweeps make. `make ring-reset-proof` covers status reads and the taking and
+  dropping of writes at every phase, but not whether a taken write reaches its table, nor that every
+  write is taken in the end. The bench of 1.6's repair sees the lost second write only
   through its rule that no write is taken while an earlier one is unacknowledged (one sticky bit serves
   both writes); the core's waiting for the ring side's acknowledge to fall decides nothing in a zero-delay
   simulation, and the clearing pass repeated for a count that moves during it can't be reached from the
@@ -153,7 +157,7 @@ Open, and known limits of what was checked:
   clearing pass, proved by `make ring-reset-proof`; sign-off's crossing check reads the structure only. No
   simulation with skewed arrival of the counters' bits was made; the proof lets each bit's synchronizer
   take a change up to half a core cycle late, bit by bit, and no more.
-- The proof of status reads holds for ring rising edges at least five core cycles apart (the interface's
+- The proofs of reads and writes hold for ring rising edges at least five core cycles apart (the interface's
   5.0 ns gives 5.6 at 1.125 GHz and 6.25 at 1.25 GHz), with both reset pins low for ten ring edges at
   power-up, on the RTL, not the netlist. With ring edges three core cycles apart it fails: after a ring
   reset near the end of a clearing pass, the ring side can take a late sample of the ended report for the
@@ -223,7 +227,7 @@ coverage and mutants once on each distinct RTL set in use (the repaired top of 1
 the revision share, 1.1's partition, the derivative's partition, the derivative's repaired top with the
 rules-per-leaf code, and the revision's partition with its SRAM model copy), and design, bench and
 mutants on the 1.0 partition; the repair's bench runs on the repaired RTL and, failing as they must, on
-the RTL without it, and the proofs of status reads across resets with their must-fail runs; the partitions of 1.0, the 1.25 GHz grade, the derivative and the revision through
+the RTL without it, and the proofs of reads and writes across resets with the reads' must-fail runs; the partitions of 1.0, the 1.25 GHz grade, the derivative and the revision through
 global placement with their floorplan and scan checks, equivalence proofs and `--early`; the placed tops
 of 1.0, the grade and the derivative with their checks and `--early`; the four-state reset check, the
 scan shift simulation and the cases of every own check; the bench of 1.4 on the 1.3 RTL, which must
@@ -264,10 +268,13 @@ Main targets:
 - `make signoff-1.0` signs off the 1.0 configurations on the 1.0 layouts (`make part-gds part-views top-gds`).
 - `make scan-shift xcheck reset-proof` run the scan shift simulation, the four-state reset check and the
   reset-length proof.
-- `make ring-reset-proof` runs the proofs of status reads across ring and core resets on the repaired RTL
-  of 1.1 and of the derivative, with their cover tasks, and the runs that must fail: on the RTL without
-  release 1.7's repair, on its first form, with ring edges three core cycles apart, and on a copy whose
-  clearing pass ends without comparing the codes.
+- `make ring-reset-proof` runs the proofs of status reads and writes across ring and core resets on the
+  repaired RTL of 1.1 and of the derivative, with their cover and reach tasks, and the runs that must
+  fail: on the RTL without release 1.7's repair, on its first form, with ring edges three core cycles
+  apart, and on copies with one fault each (a clearing pass that ends without comparing the codes, a
+  write taken while the core still sees its report's acknowledge or while it is busy), about ten
+  minutes at 8 jobs. CI runs `make ring-reset-proof-ci`, all but the write proof's reach and must-fail
+  runs.
 - At commit a2558d4, `make eco-top` made the top of 1.1 as an ECO of 1.0's (`eco/wildcard_ports/top_eco.tcl`)
   and `make rule-count-top` the metal-only change of 1.4 on the derivative's top (`eco/rule_count`); both
   stay in the tree and are no longer part of the build.
