@@ -7,12 +7,13 @@ ring node takes returns counts the core held, and that writes across the resets 
 rules (*Feltre-SGC interface*, sections Core reset and Ring reset), for every phase of the two clocks.
 Commit d9d64e4 adds the read proof as ``make ring-reset-proof``, and commit f7f07b0 the write proof. CI
 runs ``make ring-reset-proof-ci`` in its repair bench job: every run below except the write proof's
-reach tasks and must-fail runs, which take minutes each. No design or layout input changed.
+reach tasks and must-fail runs, which take minutes each; CI in a clean clone of 789a2b8 passed in 546 s
+with it (``runs/reports/ci_ring-reset-proof.txt``). No design or layout input changed.
 
 What is proved
 --------------
 
-The proof is split in two, joined by ``counters_dirty``, a record kept on the core clock from the design's
+The read proof is split in two, joined by ``counters_dirty``, a record kept on the core clock from the design's
 ports alone: after the first core reset it marks the counters from the first edge of a clearing pass that
 is not settled until an edge at which the pass is settled, and it starts marked at power-up.
 
@@ -128,8 +129,9 @@ Runs that decided something
 - The copy whose core takes a write while it still sees its report's acknowledge passed the write
   proof's first three checks (no dropped request taken, none taken twice, no drop for an earlier reset):
   the term is needed for the interface's rule that the core takes no write before it has seen that
-  acknowledge fall, which the take-order check, added then, states. Its first bounded cover search reached none of its conditions within 200 steps (they lie 247
-  to 283 steps deep), which led to the reach tasks.
+  acknowledge fall, which the take-order check, added then, states. The write proof's first bounded
+  cover search reached none of its conditions within 200 steps (they lie 247 to 283 steps deep), which
+  led to the reach tasks.
 - The split proof on the RTL of 1.1 at each spacing of ring rising edges, a run of its own at d9d64e4:
   2, 3, 4, 5 and 6 steps (one to three core cycles) FAIL (steps 96, 95, 102, 124, 152); 7, 8, 9 and 11
   steps PASS (24.9, 47.5, 27.3 and 23.9 s), and 10 steps in the make above. The interface's clocks give

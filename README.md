@@ -231,7 +231,7 @@ the RTL without it, and the proofs of reads and writes across resets with the re
 global placement with their floorplan and scan checks, equivalence proofs and `--early`; the placed tops
 of 1.0, the grade and the derivative with their checks and `--early`; the four-state reset check, the
 scan shift simulation and the cases of every own check; the bench of 1.4 on the 1.3 RTL, which must
-fail; the revision's model copy cases and SRAM edge counts. A clean clone of f5400f8 passed `.ci/run` with an empty HOME under `env -i` with PATH=/usr/local/bin:/usr/bin:/bin in 570 s, after the release runs of 1.7 (`runs/reports/ci_release-1.7.txt`).
+fail; the revision's model copy cases and SRAM edge counts. A clean clone of f5400f8 passed `.ci/run` with an empty HOME under `env -i` with PATH=/usr/local/bin:/usr/bin:/bin in 570 s, after the release runs of 1.7 (`runs/reports/ci_release-1.7.txt`), and a clean clone of 789a2b8, with the proofs of reads and writes across resets, in 546 s (`runs/reports/ci_ring-reset-proof.txt`).
 
 Main targets:
 
